@@ -1,0 +1,134 @@
+Honolulu-TME design review
+==========================
+
+The plan was reviewed twice before the RTL, by readers who had only the requirements and the plan.
+Each row is a fault that they showed with a concrete case, the fix that the plan (Honolulu-TME plan)
+now carries, and the test or run that covers it. Later faults are added at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A host write to line j of a swapping unit passes the redirect stage after j's copy read but
+       before its data reaches staging. The stale copy is drained and the write is lost.
+     - high
+     - The copy window opens at the copy read and closes at the drain. A demand write inside it marks
+       the line dirty, and dirty lines are recopied in the final pass.
+     - message model and pipeline model; bench run with host writes and reads to both units in every
+       copy state
+   * - R2
+     - A drain write or recopy read queues in a port behind read-ahead reads whose data waits for staging
+       space that only the drain can free. The swap stops, the port fills and the host stream stops.
+     - high
+     - The final pass runs with no read outstanding. Read-ahead is bounded to 8 reads per port, which a
+       controller must be able to hold while it keeps taking requests.
+     - deadlock check of both models; bench run with stalling controllers during a swap with host writes
+   * - R3
+     - Four-entry request FIFOs behind two boundary registers carry about 0.45 requests a cycle against
+       0.625 needed, so host acceptance falls to about 800 per 1,000 cycles.
+     - high
+     - Line interleave over the four ports of a tier, credits counted in the transport stage, an
+       8-entry request FIFO with two entries kept for demand.
+     - workload run (host acceptance) and swap run (swap cycles)
+   * - R4
+     - After two swaps a set's four ways are full. The next candidate of that set needs a way, and an
+       engine that waits on it stops swapping everywhere.
+     - high
+     - The coldest displaced pair of the set is swapped home if it is colder than the candidate,
+       otherwise the candidate is set aside for the epoch and counted.
+     - bench run that fills one set and checks that swaps go on and ``REFUSE_COUNT`` rises
+   * - R5
+     - Ports sample on different cycles, and a tracker that takes one update per two cycles drops about
+       30% of the samples, always those that trail another port's.
+     - medium
+     - The redirect stage marks every second demand request, so samples arrive at most once per two
+       cycles.
+     - assertion on the sample spacing at the top; ``SMP_DROP`` stays zero in the workload run
+   * - R6
+     - A reset of one side of a port FIFO moves one pointer alone. The other side sees more entries than
+       exist, replays old requests, and the request and write-data FIFOs fall out of step.
+     - high
+     - Each FIFO resets as a unit from either side through a four-phase flush handshake, and both
+       readies stay low until both sides were flushed together.
+     - bench runs of each reset alone in mid-traffic, at its minimum length, in each cycle of a transfer
+       between clocks, and an access in the first cycle after each reset
+   * - R7
+     - A reset during a swap, after lines were exchanged in place and before the commit, leaves the map
+       and the data inconsistent.
+     - high
+     - A core reset is a cold reset (table cleared, every unit home); APB gives table access and a pause
+       bit for a planned reset. A channel reset keeps the map, and the swap waits and goes on.
+     - bench runs of a core reset and of each channel reset in mid-swap, with the map checked against the
+       reference model
+   * - R8
+     - In shift mode every functional crossing between trees becomes a same-clock path with about 250 ps
+       of skew, which would cost some 900 hold buffers a port.
+     - medium
+     - Shift constraints time only scan paths and cut functional D pins launched from another tree,
+       with the reason written.
+     - sign-off timing in mode ``shift``; scan shift simulation; hold summary by class
+   * - R9
+     - A 64 x 64 um port cannot take its 675 north-edge pins, and 24,000 cells do not fit it. The logic
+       described is nearer 7,000 cells.
+     - high
+     - The outline follows from pin edges and cell area at 58% utilization. Cells are counted at the first
+       synthesis and ``FIFO_DEPTH`` is set within 2 to 6, with no padding.
+     - first synthesis cell count; floorplan check (pin sides, utilization)
+   * - R10
+     - A south port's 640-wire channel bus leaving its west edge into a 12 um channel fills M6 there, and
+       its die pins need more edge than the port pitch.
+     - medium
+     - The south row sits about 25 um above the die edge so that each bus turns under its port. West
+       ports' core buses use their channel and M6 over the next port.
+     - top global-route overflow and layout picture
+   * - R11
+     - Eight top chains of at most 2,500 flops hold 20,000 flops, but the ports hold about 31,000.
+     - medium
+     - 16 top chains, each threading two port chains and a share of the top's flops.
+     - scan shift simulation; floorplan and scan check
+   * - C1
+     - Displaced units form a ring of three in one set (A1 with B1, then A2 with A1). No two units hold
+       each other's frames, and swapping any pair home leaves two units on one frame.
+     - high
+     - Only mutual pairs enter the table. A chosen unit that is displaced is first swapped home with its
+       partner, and selection runs again.
+     - pipeline model with three units of one set; bench run with three units of one set
+   * - C2
+     - After a core reset alone, a controller still owes read beats and write beats of old migration
+       requests. The old read data lands in a new swap's staging, and writes fall one beat out of step.
+     - high
+     - The channel side counts owed beats, cleared only by its own reset, and after a core-side flush
+       discards owed read beats and completes owed write beats with zero data before it is ready.
+     - bench run of a core reset in mid-swap followed by a second swap checked line by line
+   * - C3
+     - The port samples the frame rather than the host's unit, so after a swap a hot unit's traffic is
+       counted for its cold partner and the pair is swapped back.
+     - medium
+     - The host's unit travels beside each marked request to the sampler and is reported as the sample.
+     - bench workload run checks that a swapped hot unit is not swapped back
+   * - C4
+     - Demand that saturates one port takes every credit, so the migration pairs that need that port
+       never go and all swapping stops.
+     - high
+     - A migration pair that has waited 64 cycles for a port takes its next credit, and migration uses any
+       port that demand does not use in that cycle.
+     - workload run requires swaps to complete; message model with saturating demand
+   * - C5
+     - A channel reset leaves the top with wrong credits, and copy reads lost to it never return, so the
+       swap waits forever.
+     - high
+     - ``core_ready`` tells the top that the port is in reset. The top zeroes its credits and reloads them
+       when ready rises, and the engine takes lost reads as returned.
+     - bench run of each channel reset in mid-swap
+   * - C6
+     - A far-side reset asserts asynchronously into synchronous-reset flops of a running domain, so some
+       take it at one edge and others at the next, and credit flops can go metastable.
+     - high
+     - A reset that comes from the other domain enters as a level through a plain two-flop synchronizer.
+     - bench run sweeping each reset edge over one crossing; crossings check at sign-off

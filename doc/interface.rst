@@ -1,0 +1,462 @@
+Honolulu-TME interface
+======================
+
+Honolulu-TME sits between the CXL.mem transaction layer (the host side) and eight DDR5 sub-channel
+controllers. It takes one host request per core cycle, sends it to the controller that holds the
+request's line, and moves hot 64 KiB units into the DRAM tier behind the host's back. This note
+gives every pin and register of the top ``honolulu_tme`` and of the partition ``channel_port``, the
+protocols on them, and the outcome wherever two requests meet on one address or resource. The
+internal design is in the plan (Honolulu-TME plan).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 0.941 ns (1.0625 GHz)
+     - host interface, engine, port core sides
+   * - ``clk_ch0`` to ``clk_ch7``
+     - 1.25 ns (800 MHz)
+     - controller N, asynchronous to every other clock
+   * - ``pclk``
+     - 10 ns
+     - APB, asynchronous
+   * - ``scan_clk``
+     - 10 ns
+     - scan shift only
+
+Every reset is active low, asserts asynchronously and is released through a synchronizer in each
+domain that it resets. A reset must stay asserted for at least its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Resets
+   * - ``rst_core_n``
+     - 10 ns (8 ``clk_ch`` cycles)
+     - the engine, the remap table (cold reset), the core side of every port
+   * - ``rst_chN_n``
+     - 10 ns (8 ``clk_ch`` cycles)
+     - the channel side of port N
+   * - ``apb_presetn``
+     - 40 ns (4 ``pclk`` cycles)
+     - the APB side of the register block and the register values
+
+Resets may overlap in any order. The lengths cover three cycles of the slowest clock that each reset
+must clear plus the two-flop synchronizers on both sides of every crossing.
+
+Top-level pins
+--------------
+
+Host request (``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Meaning
+   * - ``host_req_valid``
+     - in
+     - 1
+     - request present
+   * - ``host_req_ready``
+     - out
+     - 1
+     - request taken at this edge when valid is also high; driven from a register
+   * - ``host_req_addr``
+     - in
+     - 40
+     - byte address; bits 39:16 are the unit, bits 15:6 the line
+   * - ``host_req_tag``
+     - in
+     - 16
+     - passed through unchanged
+   * - ``host_req_op``
+     - in
+     - 8
+     - passed through unchanged; bit 0 set means a write
+   * - ``host_req_attr``
+     - in
+     - 32
+     - passed through unchanged
+
+A request is accepted at a rising edge of ``clk_core`` where ``host_req_valid`` and
+``host_req_ready`` are both high. ``host_req_ready`` is low while the core is in reset and during the
+init sweep that follows it (256 core cycles plus the synchronizer), and while the pipeline is stalled.
+Demand data never passes through the engine. The controller moves it against the tag.
+
+Channel N (``clk_chN``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group ``chN_*`` connects straight to the ``ch_*`` pins of port instance ``u_port[N]``. Ports 0
+to 3 serve the DRAM tier and ports 4 to 7 the persistent-memory tier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Meaning
+   * - ``chN_req_valid``
+     - out
+     - 1
+     - request present
+   * - ``chN_req_ready``
+     - in
+     - 1
+     - controller takes the request
+   * - ``chN_req_addr``
+     - out
+     - 37
+     - channel address: frame bits 22:0, line bits 9:2, byte offset 5:0
+   * - ``chN_req_tag``
+     - out
+     - 16
+     - host tag, or 8 zero bits and the migration tag
+   * - ``chN_req_op``
+     - out
+     - 8
+     - host opcode, or 0x00 (migration read) and 0x01 (migration write)
+   * - ``chN_req_attr``
+     - out
+     - 32
+     - host attributes, or zero
+   * - ``chN_req_mig``
+     - out
+     - 1
+     - migration request
+   * - ``chN_wd_valid``
+     - out
+     - 1
+     - migration write-data beat present
+   * - ``chN_wd_ready``
+     - in
+     - 1
+     - controller takes the beat
+   * - ``chN_wd_data``
+     - out
+     - 256
+     - beat
+   * - ``chN_rd_valid``
+     - in
+     - 1
+     - migration read-data beat present
+   * - ``chN_rd_ready``
+     - out
+     - 1
+     - port takes the beat
+   * - ``chN_rd_data``
+     - in
+     - 256
+     - beat
+   * - ``chN_rd_tag``
+     - in
+     - 8
+     - tag of the migration read that the beat answers
+
+Every ``chN_*`` output comes from a register and every input goes into a register, so the controller
+may use 500 ps of each 1.25 ns cycle on each side. All three streams use valid and ready, one transfer
+per ``clk_chN`` cycle. The rules for the controller:
+
+* Requests to one address are carried out in the order in which they were accepted on ``chN_req``.
+* A migration write (``chN_req_mig`` = 1, op 0x01) owns exactly two beats on ``chN_wd``, beat 0 then
+  beat 1 of the 64-byte line, and migration writes take their beats in the order of their requests.
+  Beats may arrive before or after their request.
+* A migration read (op 0x00) is answered by two consecutive beats on ``chN_rd``, beat 0 then beat 1,
+  both with the read's tag. Migration reads are answered in the order in which they were accepted.
+* A controller may hold read data for up to 8 migration reads (16 beats) while ``chN_rd_ready`` is low
+  and must keep accepting requests and write data meanwhile. The engine never has more than 8 migration
+  reads outstanding on one port.
+* Demand requests carry the host's tag, opcode and attributes unchanged. Their data moves between the
+  host and the controller outside this block.
+
+The controller model of the testbench answers a read 40 ns after it accepts the request and otherwise
+runs at one transfer per cycle in each direction. The swap figure is measured with it.
+
+APB (``pclk``)
+~~~~~~~~~~~~~~
+
+An APB4 slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and
+``apb_pslverr``. Every access inserts wait states while it crosses to ``clk_core`` and back, about 6
+``pclk`` cycles at most. ``apb_pstrb`` is honoured per byte on writes and ``apb_pprot`` is ignored.
+``apb_pslverr`` is set, with no effect on any register, for an unmapped address, an access while the
+core is in reset or in its init sweep, and a refused table write.
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Meaning
+   * - ``test_mode``
+     - in
+     - 1
+     - selects ``scan_clk`` at every clock root
+   * - ``scan_en``
+     - in
+     - 1
+     - selects scan input at every scan flop and enables every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs, driven low until the chains are stitched
+
+Registers
+---------
+
+Offsets are bytes from the APB base. Registers live in the core clock domain and are reset by
+``rst_core_n``. An APB reset alone also returns the writable registers to their reset values. The
+engine keeps running with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x544D4501
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0
+     - bit 0 pause (no new swap starts), bit 1 sampling off
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x0
+     - bit 0 init sweep, bit 1 swap active, bit 2 epoch sweep, bit 3 idle (paused and no swap active)
+   * - 0x00C
+     - ``EPOCH_LEN``
+     - RW
+     - 64
+     - bits 15:0 epoch length in units of 1,024 core cycles, 0 turns epochs off
+   * - 0x010
+     - ``HOT_THRESH``
+     - RW
+     - 8
+     - bits 3:0 Bloom estimate at which a unit gets an exact counter
+   * - 0x014
+     - ``SWAP_MIN``
+     - RW
+     - 16
+     - bits 6:0 exact count that makes a unit a swap candidate
+   * - 0x018
+     - ``MIN_GAIN``
+     - RW
+     - 4
+     - bits 6:0 margin by which the candidate must beat the unit it replaces
+   * - 0x01C
+     - ``SWAP_COUNT``
+     - RO
+     - 0
+     - swaps committed
+   * - 0x020
+     - ``REFUSE_COUNT``
+     - RO
+     - 0
+     - candidates set aside because their set had no room
+   * - 0x024
+     - ``SMP_DROP``
+     - RO
+     - 0
+     - samples dropped
+   * - 0x028
+     - ``SWAP_CYCLES``
+     - RO
+     - 0
+     - bits 15:0 core cycles of the last swap, from its start to its commit write
+   * - 0x030
+     - ``TBL_ADDR``
+     - RW
+     - 0
+     - bits 11:0 set, bits 13:12 way
+   * - 0x034
+     - ``TBL_DATA``
+     - RW
+     - 0
+     - remap entry, written by a table read, read by a table write
+   * - 0x038
+     - ``TBL_CMD``
+     - RW
+     - 0
+     - write bit 0 to read the entry into ``TBL_DATA``, bit 1 to write ``TBL_DATA`` to the entry; reads
+       give bit 0 busy and bit 1 last write refused
+   * - 0x040 + 4N
+     - ``LOST_N``
+     - RO
+     - 0
+     - bits 15:0 demand requests for port N lost to its resets
+
+Counters wrap. A remap entry has bit 31 valid, bits 30:19 the unit's tag, bits 18:7 its location tag,
+bits 6:5 the way of its partner and bits 4:0 zero.
+
+Table access from APB
+~~~~~~~~~~~~~~~~~~~~~
+
+The table is volatile: a core reset clears it. Firmware saves it before a planned reset and restores it
+after, through ``TBL_ADDR``, ``TBL_DATA`` and ``TBL_CMD``, with this sequence:
+
+1. set ``CTRL.pause`` and wait for ``STATUS.idle``;
+2. read or write entries one at a time, polling ``TBL_CMD`` busy;
+3. clear ``CTRL.pause``.
+
+A table write is refused, and flagged, unless ``CTRL.pause`` is set and no swap is active, because the
+engine rewrites whole rows at its commit. Entries must be written in mutual pairs (each unit's location
+tag is the other's tag and each names the other's way); the hardware does not check this. Requests
+already past the table read use the entry they read.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Host request and a copy read of the same line
+     - Whichever passes the redirect stage first reaches the port first, and the controller keeps that
+       order. A write that passes after the copy read marks the line dirty, and the line is copied again
+       before the commit.
+   * - Host request and the drain write of the same line
+     - Before both drain writes of the line pass the redirect stage the request goes to the old frame,
+       after them to the new one. They never pass in the same cycle because they need the same port.
+   * - Host write to a dirty line during the final pass
+     - Held at the redirect stage until that line's drain writes have passed. The host sees back-pressure.
+   * - Two commits to one set
+     - Cannot happen. One swap is active at a time and the engine reads the row at swap start.
+   * - Samples from two ports
+     - The redirect stage marks every second demand request, so samples reach the tracker at most once
+       every two cycles and none is lost to contention.
+   * - APB table read while a swap commits
+     - Serialized at the table port. The read returns the row before or after the commit, whichever
+       reached the port first.
+   * - APB table write while a swap is active
+     - Refused and flagged in ``TBL_CMD`` and ``apb_pslverr``.
+   * - Core reset alone
+     - Cold reset. The table is cleared, every unit is back in its home frame, a swap in progress is
+       abandoned, every port's FIFOs are flushed, and the channel side of each port settles what its
+       controller still owes (read beats are discarded, write beats are completed with zero data) before
+       it accepts new work, so nothing from before the reset reaches a new swap.
+   * - Channel reset alone
+     - That sub-channel's contents are lost. The port discards its FIFOs, ``LOST_N`` counts the demand
+       requests discarded, the engine keeps its map, and a swap in progress waits for the port and then
+       goes on. Copy reads lost to the reset count as returned, so the lines of the reset sub-channel are
+       drained with stale staging data.
+   * - APB reset alone
+     - The register values return to their reset values and the engine runs on with them. An access in
+       flight is abandoned.
+   * - Access in the first cycle after a reset ends
+     - Not accepted until the block behind the pin has left reset: ``host_req_ready`` rises after the init
+       sweep, ``chN_req_valid`` and ``chN_rd_ready`` rise after the port's flush handshake, and APB
+       completes with ``apb_pslverr`` until the core has left reset.
+
+Channel port pins
+-----------------
+
+The partition ``channel_port`` has the ``ch_*`` pins of the channel table above (without the number),
+``clk_ch`` and ``rst_ch_n``, and toward the top these ``core_*`` pins on ``clk_core``. Inputs go into
+registers and outputs come from registers on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     - core clock and the raw core reset
+   * - ``core_req_valid``
+     - in
+     - 1
+     - request, sent only against a request credit
+   * - ``core_req_addr``, ``core_req_tag``, ``core_req_op``, ``core_req_attr``, ``core_req_mig``
+     - in
+     - 37, 16, 8, 32, 1
+     - request fields as on ``ch_req``
+   * - ``core_req_smp``
+     - in
+     - 1
+     - the request is marked for sampling
+   * - ``core_req_unit``
+     - in
+     - 24
+     - host unit of the request, for the sampler only
+   * - ``core_req_credit``
+     - out
+     - 1
+     - one request entry freed
+   * - ``core_wd_valid``, ``core_wd_data``
+     - in
+     - 1, 256
+     - write-data beat, sent only against a write-data credit
+   * - ``core_wd_credit``
+     - out
+     - 1
+     - one write-data entry freed
+   * - ``core_rd_valid``, ``core_rd_data``, ``core_rd_tag``
+     - out
+     - 1, 256, 8
+     - read-data beat, sent only against a landing credit
+   * - ``core_rd_credit``
+     - in
+     - 1
+     - the top emptied its landing register for this port
+   * - ``core_ready``
+     - out
+     - 1
+     - both sides out of reset and flushed together
+   * - ``core_smp_valid``, ``core_smp_unit``
+     - out
+     - 1, 24
+     - one marked request was written into the request FIFO
+   * - ``core_lost``
+     - out
+     - 16
+     - demand requests discarded by flushes since the core reset
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - chain ends, ``scan_out`` low until stitched
+
+After ``core_ready`` rises the top holds 8 request credits, ``FIFO_DEPTH`` write-data credits and
+the port holds one landing credit. A credit pulse returns one entry. While ``core_ready`` is low the
+top counts no credits, the port returns none, and the top drops what it would have sent. The port
+reports a sample one cycle after it registers a marked request, with the host's unit rather than the
+frame, so that a unit's traffic is counted for the unit wherever it lives.
+
+``core_lost`` adds, at each flush, the demand requests that the core side had written and not yet
+seen taken. Because the read pointer reaches the core side through a two-flop synchronizer, up to two
+requests taken just before the flush can be counted too.

@@ -1,0 +1,307 @@
+Honolulu-TME plan
+=================
+
+Honolulu-TME is the tiering and migration engine of a CXL memory-expansion controller. It remaps every
+CXL.mem request from the host onto one of eight DDR5-6400 sub-channels, where ports 0 to 3 form the
+DRAM tier and ports 4 to 7 the persistent-memory tier, and it swaps hot 64 KiB units of the slow tier
+with cold units of the fast tier while host traffic goes on. It is built in ASAP7 at 1.0625 GHz as
+eight copies of the hardened partition ``channel_port`` and the top ``honolulu_tme`` with 24 SRAMs.
+Pins, registers and protocols are in the interface note (Honolulu-TME interface).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Memories
+     - Job
+   * - front end
+     - top
+     - none
+     - input skid register, unit number and set hash
+   * - remap stage
+     - top
+     - 16 x fakeram_256x128
+     - 4-way lookup, frame select, in-flight compare and redirect, table port
+   * - transport
+     - top
+     - none
+     - per-port request registers at each leg of the L, request credits
+   * - hotness tracker
+     - top
+     - 4 x fakeram7_256x256, 2 x fakeram_256x64
+     - counting Bloom filter, exact counters, candidate, epoch halving
+   * - swap engine
+     - top
+     - 2 x fakeram7_256x256
+     - pair selection, ping-pong copy, dirty-line recopy, commit
+   * - register block
+     - top
+     - none
+     - APB4 slave on ``pclk``, handshake to ``clk_core``
+   * - channel port (x8)
+     - ``channel_port``
+     - none
+     - request, write-data and read-data crossings, sampler
+
+Addresses and the remap table
+-----------------------------
+
+The host address splits into the unit ``u = addr[39:16]`` (24 bits), the line ``j = addr[15:6]`` and
+the byte offset ``addr[5:0]``. A frame is a 64 KiB place in memory, numbered like units. Frame bit 23
+is the tier (0 is DRAM), so a unit at home in frame ``u`` lives in tier ``u[23]``.
+
+The 1,024 lines of a frame are interleaved over the four ports of its tier by line bits 1:0, so line
+``j`` of frame ``F`` is on port ``{F[23], j[1:0]}`` at channel address
+``{F[22:0], j[9:2], addr[5:0]}``. Every unit's traffic, demand and migration alike, spreads over four
+ports, and each port carries a quarter of every swap (16 KiB read and 16 KiB written).
+
+The table has 4,096 sets of four ways. The set of unit ``u`` is ``s = u[11:0] ^ H(u[23:12])`` with
+``H(t) = t ^ rotl(t, 3) ^ rotl(t, 7)`` over 12 bits, so the tag ``u[23:12]`` and the set give back the
+unit. Bank is ``s[3:0]`` and row ``s[11:4]``, and one 128-bit row of a fakeram_256x128 holds the four
+32-bit ways (way ``w`` in bits ``32w+31:32w``). 4,096 x 4 x 32 bits fill the 16 macros exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 30:19
+     - tag, ``u[23:12]``
+   * - 18:7
+     - location tag ``t``: the unit lives in the home frame of unit ``{t, s ^ H(t)}``
+   * - 6:5
+     - way of the partner entry in the same row
+   * - 4:0
+     - zero
+
+A unit without an entry is in its home frame. Entries exist only in mutual pairs: when units X and Y
+have swapped, X's entry holds Y's tag as its location and Y's holds X's, in one row, each naming the
+other's way. Because the two units share a set, a swap moves units only within their set group, and a
+set holds at most two swapped pairs.
+
+Request pipeline
+----------------
+
+The budget from acceptance to the port FIFO write is 7 core cycles. The pipeline uses 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - E0
+     - accept
+     - request registered at the pins (two-entry skid register, registered ``host_req_ready``)
+   * - E1
+     - hash
+     - set, bank and row, SRAM address and chip enable; the SRAM's input register is the stage register
+   * - E2
+     - read
+     - SRAM access (218 ps typical, 240 ps with the 10% derate), 16:1 bank mux, read register
+   * - E3
+     - match
+     - 4-way tag compare, location select, inverse hash to the frame, dirty-bit lookup
+   * - E4
+     - redirect
+     - in-flight compare and old/new select, sampling mark, dirty mark, migration join, credit check
+   * - E5
+     - transport
+     - one request register per port, placed at its leg of the L
+   * - E6
+     - port
+     - the port registers the request into its request FIFO
+
+The in-flight compare and the old/new select complete in E4 alone. Two stalls exist:
+
+* a front stall holds the first two stages for one cycle whenever the table port is used for something
+  other than a lookup (init, commit, APB, selection read), which inserts a bubble;
+* a back stall holds stages E0 to E4 when the demand request in E4 has no request credit for its port,
+  or when it is a write to a still-dirty line during the final pass (below).
+
+Because a fakeram's output is unknown after a cycle with its chip enable low, the SRAM reads the held
+address again during a stall.
+
+Per cycle the redirect stage sends at most one demand request and one migration pair (two requests to
+different ports, one per tier), each to its port's transport register. Demand goes first at every
+shared resource except the commit write, with one bound: a migration pair that has waited 64 cycles
+for a port takes that port's next credit, and the demand for that port waits a cycle. Without the
+bound, demand that saturates one port would stop every swap, because every swap needs every port.
+
+Each port's request FIFO holds 8 entries. The transport stage counts one credit per free entry, returned
+by the port as a pulse. Migration needs three credits and demand one, so two entries stay for demand.
+A request for a port that is not ready is dropped and counted in ``LOST_N``, so a port in reset never
+stops the host stream.
+
+The redirect stage marks every second demand request that it sends. The port that carries a marked
+request reports the host's unit as a sample when it writes the FIFO, so samples reach the tracker at
+most once every two cycles, and a unit's accesses are counted for the unit rather than for the frame
+it occupies.
+
+Swap engine
+-----------
+
+Selection
+~~~~~~~~~
+
+The engine starts a swap when it is idle, ``CTRL.pause`` is clear, no epoch sweep is running and the
+tracker offers a candidate A, the hottest unit seen in the slow tier whose exact count reaches
+``SWAP_MIN``.
+
+1. The engine reads A's row through the table port.
+2. If A has an entry, it is a displaced fast-tier unit, and the engine swaps A and its partner home.
+3. Otherwise the fast-tier candidates are four units of the set at home in the DRAM tier (tags
+   ``{0, A.tag[10:0] ^ {i, 9'b0}}`` for i = 0 to 3) and every displaced unit of the set that sits in a
+   DRAM frame. Each gets a Bloom estimate, and B is the coldest.
+4. If B's estimate plus ``MIN_GAIN`` is not below A's count, A is set aside.
+5. If B is displaced, the engine swaps B and its partner home. Selection runs again later.
+6. If the row has fewer than two free ways, the engine swaps the coldest displaced pair home if that
+   pair is colder than A, and otherwise sets A aside.
+7. Otherwise it swaps A and B.
+
+A unit set aside stays out of selection until the next epoch (the tracker keeps the last eight) and
+``REFUSE_COUNT`` counts it. Only mutual pairs ever enter the table, so a unit swapped twice is always
+taken home with its partner before anything else moves, and no two units can come to share a frame.
+
+Copy
+~~~~
+
+A swap exchanges units X (in frame FX) and Y (in FY) of one set, in different tiers. It moves the 1,024
+lines in 16 chunks of 64 through two staging SRAMs (fakeram7_256x256). Staging row
+``{unit, j[5:0], beat}`` holds one 256-bit beat, so one SRAM holds one chunk of both units.
+
+In phase k (0 to 16) the engine fills chunk k into SRAM ``k mod 2`` and drains chunk k-1 from the other.
+Each SRAM takes one access a cycle and a chunk is 256 beats, so a phase lasts at least 256 cycles and a
+swap at least 17 x 256 = 4,352 cycles. The first chunk's read latency and the commit come on top.
+With the testbench's controllers (40 ns read latency, about 55 core cycles through the port and back)
+this gives about 4,430 cycles, against the goal of 4,515.
+
+* A copy read pair reads line j of X at FX and of Y at FY in one cycle. The migration tag is
+  ``{2'b00, k mod 2, unit, j[5:2]}``, and the port number supplies ``j[1:0]``.
+* Reads for chunk k may start at the beginning of phase k-1. At most 8 reads are outstanding per port,
+  which is what a controller may hold, so no request waits behind read data that has nowhere to go. Read
+  data for chunk k enters staging only in phase k and waits in the port and the controller before that.
+* Each port's read data enters a landing register at the top against one credit. A round-robin arbiter
+  writes one landing register into staging each cycle.
+* A drain pair writes X's line j into FY and Y's line j into FX in one cycle. Its four data beats follow
+  from staging, one a cycle, against write-data credits.
+
+Redirect and dirty lines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a swap is active, a demand request for X (or Y) goes to the old frame FX (FY) until both drain
+writes of its line have passed the redirect stage, and to the new frame FY (FX) after. The drain writes
+and the request then sit in order in the same port's FIFO.
+
+The copy window of line j opens when its read pair passes the redirect stage and closes when its drain
+pair passes. A demand write to X or Y inside the window sets ``dirty[j]`` in a 1,024-bit map. A dirty
+line is left out of its chunk's drain and keeps its old frame, so
+``moved(j) = (j < drain_pointer) and not dirty[j]``.
+
+After the last chunk, with no read outstanding, the final pass recopies the dirty lines as pairs in
+batches of up to 8 lines through staging SRAM 0, clearing ``dirty[j]`` as each drain pair passes. During
+the final pass a demand write to a line that is still dirty is held at the redirect stage until that
+line's drain has passed. A line written faster than it can be copied therefore costs the host a stall of
+at most one recopy, and the final pass always ends.
+
+Commit
+~~~~~~
+
+The commit writes the row read at swap start, with both entries changed, in one table-port write. The
+in-flight record stays active until the bubble of the commit write has left the redirect stage, so
+every lookup that read the old row is still redirected. After it, the table gives the new frames
+directly.
+
+Resets during a swap
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset is a cold reset. The table is cleared in the init sweep, the swap is abandoned and every unit
+is home. A channel reset of port N zeroes its credits. Reads outstanding on N count as returned, the
+engine waits for the port, and the swap then goes on. The map stays consistent, and the contents of the
+reset sub-channel are lost, as they are without a swap.
+
+Hotness tracker
+---------------
+
+Each Bloom SRAM serves one of the four hashes and holds 64 four-bit counters in a 256-bit row, which
+gives 4 x 16K = 64K counters. A sample is a read, a saturating increment and a write one cycle later in
+all four SRAMs, so each SRAM takes one sample every two cycles, which is the sample rate. The estimate
+of a unit is the smallest of its four counters.
+
+A unit whose estimate reaches ``HOT_THRESH`` gets an exact counter: 256 sets of four 32-bit ways (valid,
+24-bit unit, 7-bit count) over the two fakeram_256x64, updated with the same read-then-write pattern. A
+new entry takes the invalid or lowest way. Samples from ports 4 to 7 are slow-tier accesses, and the
+tracker keeps the unit with the highest exact count among them as the candidate.
+
+Every ``EPOCH_LEN`` x 1,024 cycles a sweep halves every counter, two cycles a row (512 cycles). Samples
+that meet the sweep are dropped and counted, and selection waits for it. The engine's Bloom estimates
+use cycles in which no sample needs the SRAMs. One that has waited 256 cycles takes the next slot, and
+that sample is dropped and counted.
+
+Clocking
+--------
+
+``clk_core`` has one tree from its pin at the inner corner of the notch, through the scan mux at its
+root, to the top's flops, the 24 SRAMs and the ``clk_core`` pins of the eight ports, with 600 ps of
+insertion to every core flop in the hierarchy and 100 ps of skew. SRAM clock pins hang on the register
+tree. Each ``clk_chN`` enters at its port's channel edge and goes through a scan mux inside the port to a
+local tree (350 ps, 80 ps). ``pclk`` serves the register block.
+
+Resets
+------
+
+Every domain synchronizes its own reset (two flops with asynchronous clear, kept out of the scan chains)
+and every other flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous reset. A
+reset that reaches a running domain from another one is carried as a level through a plain two-flop
+synchronizer, so that it enters the running domain on a clock edge.
+
+Each port FIFO resets as a unit, with a four-phase handshake between its two sides. A side that is reset
+raises a request and keeps it until it has left reset and seen the far side acknowledge it. A side stays
+flushed while it is in reset, while its own request is up, while it sees the far side's request, and
+until it sees the far side's acknowledge fall. Both sides are therefore flushed together for at least
+two cycles of each clock before either accepts a transfer. ``core_ready`` is the core side's state.
+The channel side also tracks the beats its controller still owes. After a flush caused by the core side
+it discards owed read beats and completes owed write beats with zero data before it is ready, because
+the controller is not reset and later migration writes must stay aligned with their beats.
+
+The minimum reset lengths (Honolulu-TME interface, Clocks and resets) are 10 ns for ``rst_core_n`` and
+``rst_chN_n`` and 40 ns for ``apb_presetn``. After ``rst_core_n`` the init sweep clears the 16 remap
+SRAMs and the 6 tracker SRAMs in 256 cycles before ``host_req_ready`` rises.
+
+Scan
+----
+
+In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every flop runs on ``scan_clk`` through the root
+muxes, and clock-gate test enables follow ``scan_en``. Each port has 4 chains that begin and end on its
+``clk_core`` flops, with a lockup latch (DLLx1) at every crossing between its ``clk_core`` and
+``clk_ch`` trees. The top has 16 chains, each threading two port chains and a share of the top's flops,
+none over 2,500 flops. No chain ends on a synchronizer's first stage. Flops are swapped for scan flops
+after the floorplan, and chains are stitched by location after a first global placement. Until then
+``scan_out`` is tied low.
+
+In shift mode only scan paths are timed. The functional D pins of scan flops that another tree launches
+are cut in the shift constraints, because ``scan_en`` holds the scan input selected.
+
+Floorplan and power
+-------------------
+
+The top is an L: a 440 um square with the north-east quarter (x > 220 um, y > 220 um) left to the CXL
+controller. Ports 0 to 3 sit in a row along the south edge, about 25 um above it, and ports 4 to 7 in a
+column along the west edge, all at R0 with channels of at most 12 um. Host pins and ``clk_core`` are on
+the inner edges of the notch, and APB, ``pclk`` and scan pins at the north end of the west leg. Fakeram
+pins are all on the left edge (M4), so SRAMs are placed in mirrored pairs that share a pin channel: ten
+remap SRAMs on the south-leg edge of the notch and six on the west-leg edge, the Bloom and
+exact-counter pairs on the west leg north of the staging SRAMs, and the staging pair near the ports'
+centre.
+
+The port's outline is set by its pin edges and its cell area at 58% utilization. The ``ch_*`` pins are on
+its west edge (M4) and the ``core_*``, clock, reset and scan pins on its north edge (M3 and M5). The port
+grid has M1 and M2 rails and M5 straps, which are its supply pins. The top adds M6 and M7 straps over the
+L, crosses the port straps from M6 and reaches the SRAMs from M5. The 3% IR budget per rail is split 1%
+in the port and 2% in the top, with SRAMs taken at 3 mW (256x128), 5 mW (256x256) and 2 mW (256x64).
