@@ -191,8 +191,9 @@ An APB4 slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11
 ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and
 ``apb_pslverr``. Every access inserts wait states while it crosses to ``clk_core`` and back, about 6
 ``pclk`` cycles at most. ``apb_pstrb`` is honoured per byte on writes and ``apb_pprot`` is ignored.
-``apb_pslverr`` is set, with no effect on any register, for an unmapped address, an access while the
-core is in reset or in its init sweep, and a refused table write.
+``apb_pslverr`` is set, with no effect on any register, for an unmapped or unaligned address
+(``apb_paddr[1:0]`` not zero), an access while the core is in reset or in its init sweep, and a refused
+table write. Writes to read-only registers are ignored without an error.
 
 Test
 ~~~~

@@ -125,8 +125,15 @@ The in-flight compare and the old/new select complete in E4 alone. Two stalls ex
 * a back stall holds stages E0 to E4 when the demand request in E4 has no request credit for its port,
   or when it is a write to a still-dirty line during the final pass (below).
 
-Because a fakeram's output is unknown after a cycle with its chip enable low, the SRAM reads the held
-address again during a stall.
+The back stall is taken by a two-entry queue at E4. The head is decided in E4 and the spare entry takes
+the one request that arrives in the first blocked cycle, so stages E0 to E2 hold one cycle later, on the
+spare's valid register. The hold fan-out, the SRAM address mux and the table grant therefore all start
+from registers. Because a fakeram's output is unknown after a cycle with its chip enable low, the SRAM
+reads the held address again while the front is held.
+
+The table port grants in the order init, commit, APB, selection read. It grants nothing while the front
+is held or while the host request at the head has already waited a cycle, so a host request loses at
+most one cycle to the table port and stays within its 7-cycle budget.
 
 Per cycle the redirect stage sends at most one demand request and one migration pair (two requests to
 different ports, one per tier), each to its port's transport register. Demand goes first at every
@@ -190,7 +197,14 @@ this gives about 4,430 cycles, against the goal of 4,515.
 * Each port's read data enters a landing register at the top against one credit. A round-robin arbiter
   writes one landing register into staging each cycle.
 * A drain pair writes X's line j into FY and Y's line j into FX in one cycle. Its four data beats follow
-  from staging, one a cycle, against write-data credits.
+  from staging, one a cycle, against write-data credits: X's beat 0 to Y's port, Y's beat 0 to X's port,
+  then both beat 1s. Each accepted pair takes two write-data credits on both ports.
+* Drain pairs of chunk k are offered once every read pair of chunk k has passed the redirect stage and
+  at most two reads of the chunk are outstanding. Their staging reads wait until the fill of chunk k ends.
+  Every read of the chunk is then ahead of those writes in every port, so nothing that the fill needs
+  waits behind them. Drain pairs go before read pairs, and an offer that is not accepted may change, so a
+  drain offer whose line is marked dirty is withdrawn.
+* ``SWAP_CYCLES`` counts from the first cycle of the swap record to the cycle of the commit write.
 
 Redirect and dirty lines
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,12 +244,14 @@ Hotness tracker
 ---------------
 
 Each Bloom SRAM serves one of the four hashes and holds 64 four-bit counters in a 256-bit row, which
-gives 4 x 16K = 64K counters. A sample is a read, a saturating increment and a write one cycle later in
-all four SRAMs, so each SRAM takes one sample every two cycles, which is the sample rate. The estimate
+gives 4 x 16K = 64K counters. Hash i of unit u is the low 14 bits of ``u ^ rotl(u, a) ^ rotl(u, b)``
+over 24 bits, with (a, b) = (2, 12), (4, 12), (9, 10) and (9, 11). Each index bit is one three-input XOR,
+any two hashes together are one-to-one on the unit, and the row is ``index[13:6]``. A sample is a read,
+a saturating increment and a write one cycle later in all four SRAMs, so each SRAM takes one sample every two cycles, which is the sample rate. The estimate
 of a unit is the smallest of its four counters.
 
 A unit whose estimate reaches ``HOT_THRESH`` gets an exact counter: 256 sets of four 32-bit ways (valid,
-24-bit unit, 7-bit count) over the two fakeram_256x64, updated with the same read-then-write pattern. A
+24-bit unit, 7-bit count) over the two fakeram_256x64, indexed by bits 7:0 of hash 0, updated with the same read-then-write pattern. A
 new entry takes the invalid or lowest way. Samples from ports 4 to 7 are slow-tier accesses, and the
 tracker keeps the unit with the highest exact count among them as the candidate.
 
