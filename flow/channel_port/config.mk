@@ -1,0 +1,42 @@
+export DESIGN_NAME = channel_port
+export DESIGN_NICKNAME = channel_port
+export PLATFORM = asap7
+export PROJECT_FLOW ?= $(CURDIR)/flow
+
+# LIBRARIES
+# RVT first, as in synthesis; timing repair may take LVT and SLVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+# Synthesis gives 1524 um2, and the scan flops add 284 um2 (3890 DFFHQNx1 to SDFHx1). With the taps that
+# is 58% of a 50.274 x 62.64 um core. The core height leaves the west edge's 622 pins at two M4 tracks
+# (59.7 um) room for corner keep-outs. The core keeps 1.08 um to the die on every side, so the M5 straps
+# stop short of the north pins.
+export DIE_AREA = 0 0 52.434 64.80
+export CORE_AREA = 1.08 1.08 51.354 63.72
+export IO_CONSTRAINTS = $(PROJECT_FLOW)/scripts/port_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/scan_swap.tcl
+export PDN_TCL = $(PROJECT_FLOW)/scripts/port_pdn.tcl
+
+# PLACEMENT
+# Every port is registered beside its pin, so port buffers would only add delay and area.
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.68
+export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/placed_reports.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# STAGE DEPENDENCIES
+# The flow's own rules do not list these hooks, so a change to them would not rerun their stage.
+$(RESULTS_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
+$(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)

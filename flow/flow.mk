@@ -1,0 +1,88 @@
+FLOW_THREADS ?= 8
+FLOW_LEVELS := channel_port honolulu_tme
+
+SYNTH_NETLIST_channel_port ?= build/channel_port/synth/synth.v
+SYNTH_NETLIST_honolulu_tme ?= build/honolulu_tme/synth/synth.v
+FLOW_SDC_channel_port ?= constraints/channel_port.func.sdc
+FLOW_SDC_honolulu_tme ?= constraints/honolulu_tme.func.sdc
+
+flow_results = build/$(1)/results
+PORT_ABSTRACT := build/channel_port/abstract
+PORT_ABSTRACT_FILES := $(PORT_ABSTRACT)/channel_port.lef $(PORT_ABSTRACT)/channel_port_slow.lib \
+	$(PORT_ABSTRACT)/channel_port_fast.lib
+
+# The open flow, with the project's tool and a fixed thread count so that runs repeat
+# $(1) level, $(2) further variables and targets
+define flow_make
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_TOOL_VARS) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_FLOW=$(CURDIR)/flow \
+	PORT_ABSTRACT=$(CURDIR)/$(PORT_ABSTRACT) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(CURDIR)/$(FLOW_SDC_$(1)) \
+	WORK_HOME=$(CURDIR)/build/$(1) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
+	LOG_DIR=$(CURDIR)/build/$(1)/logs REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
+	OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+	-o $(CURDIR)/build/$(1)/results/1_2_yosys.v -o $(CURDIR)/build/$(1)/results/1_2_yosys.sdc $(2)
+endef
+
+# NETLIST INTO THE FLOW
+# The netlist comes from our own synthesis, so the flow's synthesis step only reads it into a database.
+# A new netlist or SDC reruns every stage. The flow itself decides which later stages a changed script
+# or setting reruns, so it is asked every time.
+.PHONY: flow-stages
+define level_rules
+$(call flow_results,$(1))/1_synth.odb: $(SYNTH_NETLIST_$(1)) $(FLOW_SDC_$(1))
+	mkdir -p $(call flow_results,$(1))
+	cp $(SYNTH_NETLIST_$(1)) $(call flow_results,$(1))/1_2_yosys.v
+	cp $(FLOW_SDC_$(1)) $(call flow_results,$(1))/1_2_yosys.sdc
+	$(call flow_make,$(1),do-1_synth)
+
+$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/1_synth.odb flow-stages
+	$(call flow_make,$(1),place)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# PORT
+.PHONY: place-port abstract-port
+place-port: $(call flow_results,channel_port)/3_place.odb
+
+# One LEF, and one Liberty file per corner, each written in a session with that corner alone, from the
+# SDC without set_driving_cell.
+abstract-port: $(PORT_ABSTRACT_FILES)
+
+$(PORT_ABSTRACT)/channel_port.sdc: $(call flow_results,channel_port)/3_place.odb
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(call flow_results,channel_port)/3_place.sdc > $@
+
+$(PORT_ABSTRACT)/channel_port_%.lib: $(PORT_ABSTRACT)/channel_port.sdc flow/scripts/port_abstract.tcl
+	$(call flow_make,channel_port,CORNERS=$* ABSTRACT_DIR=$(CURDIR)/$(PORT_ABSTRACT) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/port_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run)
+
+$(PORT_ABSTRACT)/channel_port.lef: $(PORT_ABSTRACT)/channel_port_slow.lib
+
+# TOP
+.PHONY: place-top
+place-top: $(call flow_results,honolulu_tme)/3_place.odb
+
+$(call flow_results,honolulu_tme)/1_synth.odb: $(PORT_ABSTRACT_FILES)
+
+# PICTURES AND CHECKS
+# The router draws no pictures, so OpenROAD draws them from the DEF written after detailed placement.
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(wildcard $(PORT_ABSTRACT)/channel_port.lef)
+
+# ImageMagick reduces the picture to 16 colours, which keeps it under 200 KB for runs/.
+build/%/reports/placed.png: build/%/results/3_place.odb flow/scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=build/$*/results/3_place.def \
+		IMAGE_FILE=$(CURDIR)/build/$*/reports/placed_full.png \
+		openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
+	convert build/$*/reports/placed_full.png -colors 16 $@
+
+.PHONY: images check-floorplan
+images: $(foreach level,$(FLOW_LEVELS),build/$(level)/reports/placed.png)
+
+check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
+
+check-floorplan-%:
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=build/$*/results/3_place.def CONFIG_FILE=flow/$*/config.mk \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
