@@ -1,0 +1,66 @@
+# TOOLS
+SYNTHESIS := gatesyn
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+ROUTER := laypnr
+SIGNOFF := signoff
+THREADS ?= 4
+
+# The stock flow runs on the router in place of openroad, with the netlist of our own synthesis.
+ROUTER_EXE := $(shell command -v $(ROUTER))
+FLOW_TOOL_VARS = OPENROAD_EXE=$(ROUTER_EXE) PNR_TOOL=$(ROUTER)
+
+# LIBRARIES
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# The first flavour gives the flops; SLVT is left to timing repair, which the 32% share bounds.
+SYNTH_VTS ?= R L
+ss_libs = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+SYNTH_LIBS := $(call ss_libs,$(SYNTH_VTS))
+SYNTH_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,$(SYNTH_VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+MACROS := fakeram_256x128 fakeram7_256x256 fakeram_256x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# The platform's own bars, then every flop without a scan twin. DFFASRHQNx1 stays for the reset
+# synchronizers, which are kept out of the chains.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHLx* DLLx*
+
+# SYNTHESIS
+# $(1) top, $(2) output folder, $(3) constraints, $(4) sources, $(5) further words for tools/synth.tcl
+define synthesize
+mkdir -p $(2)
+$(SYNTHESIS) tools/synth.tcl -top $(1) -out $(2) -sdc $(3) -threads $(THREADS) \
+		-libs "$(SYNTH_LIBS)" -lefs "$(SYNTH_LEFS)" -dont_use "$(SYNTH_DONT_USE)" \
+		-files "$(4)" $(5) 2>&1 | tee $(2)/synth.log
+endef
+
+# EQUIVALENCE
+PORT_EQUIVALENCE_JOB := tools/eqcheck_port.yaml
+
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real
+# folder of $(2) with its inputs in in/ below it.
+# $(1) top, $(2) check folder, $(3) netlist, $(4) stages folder, $(5) sources, $(6) job file,
+# $(7) top parameters as NAME=VALUE
+define check_equivalence
+rm -rf $(2)/in && mkdir -p $(2)/in/lib
+cp $(SYNTH_LIBS) $(2)/in/lib/
+cp $(3) $(2)/in/net.v
+cp -r $(4) $(2)/in/stages
+$(SYNTHESIS) ref --top $(1) $(foreach parameter,$(7),-G $(parameter)) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) -o $(2)/in/ref.v \
+		--findings $(2)/in/findings.txt $(5)
+cd $$(realpath $(2)) && $(EQUIVALENCE) --config $(CURDIR)/$(6) 2>&1 | tee check.log
+endef
+
+# SIGN-OFF
+# $(1) configuration, $(2) output folder, $(3) further words
+define run_signoff
+$(SIGNOFF) run $(1) -j $(THREADS) --out $(2) $(3)
+endef
