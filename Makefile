@@ -1,0 +1,91 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+comma := ,
+
+include tools/tools.mk
+
+# SOURCES
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PORT_RTL := $(call design_files,designs/channel_port.json)
+TOP_RTL := $(call design_files,designs/honolulu_tme.json)
+
+# SYNTHESIS
+PORT_SYNTH ?= $(BUILD)/channel_port/synth
+TOP_SYNTH := $(BUILD)/honolulu_tme/synth
+PORT_PARAMETERS ?=
+
+.PHONY: synth synth-port synth-top
+synth: synth-port synth-top
+
+synth-port: $(PORT_SYNTH)/synth.v
+
+$(PORT_SYNTH)/synth.v: $(PORT_RTL) constraints/channel_port.func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,channel_port,$(PORT_SYNTH),constraints/channel_port.func.sdc,$(PORT_RTL),-parameters "$(PORT_PARAMETERS)")
+
+# The port stays a black box with its RTL ports until its timing views are built.
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(TOP_SYNTH)/synth.v: $(TOP_RTL) constraints/honolulu_tme.func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,honolulu_tme,$(TOP_SYNTH),constraints/honolulu_tme.func.sdc,$(TOP_RTL),-blackbox channel_port -macro_libs "$(MACRO_LIBS)" -macro_lefs "$(MACRO_LEFS)")
+
+# EQUIVALENCE
+PORT_EQUIVALENCE ?= $(BUILD)/channel_port/equivalence
+
+.PHONY: equiv-port
+equiv-port: $(PORT_SYNTH)/synth.v
+	$(call check_equivalence,channel_port,$(PORT_EQUIVALENCE),$(PORT_SYNTH)/synth.v,$(PORT_SYNTH)/stages,$(PORT_RTL),$(PORT_EQUIVALENCE_JOB),$(PORT_PARAMETERS))
+
+# TESTBENCH
+.PHONY: bench
+bench:
+	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/port-bench,--only lock$(comma)design$(comma)bench)
+	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/top-bench,--only lock$(comma)design$(comma)bench)
+
+# EARLY CONSTRAINT CHECKS
+# Each level is judged on its placed layout once the flow has written one, else on its netlist.
+PORT_EARLY ?= $(PORT_SYNTH)/synth.v
+TOP_EARLY ?= $(TOP_SYNTH)/synth.v
+
+.PHONY: early
+early: $(PORT_EARLY) $(TOP_EARLY)
+	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/port-early,--early $(PORT_EARLY))
+	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/top-early,--early $(TOP_EARLY))
+
+# MODELS
+.PHONY: model
+ifneq ($(wildcard model/murphi/model.mk),)
+include model/murphi/model.mk
+else
+model:
+	@echo "model/murphi/model.mk is missing" >&2; exit 1
+endif
+
+# LAYOUT
+# flow/flow.mk holds the floorplan, placement, routing and abstract steps of both levels (place-port,
+# place-top), which take the netlists above. The flow reads the functional constraints.
+FLOW_THREADS := $(THREADS)
+FLOW_SDC_channel_port := constraints/channel_port.func.sdc
+FLOW_SDC_honolulu_tme := constraints/honolulu_tme.func.sdc
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+.PHONY: place-port place-top
+place-port place-top:
+	@echo "flow/flow.mk is missing" >&2; exit 1
+endif
+
+# SIGN-OFF
+# The port runs first, since the top's check of its levels reads the port's report. The routed
+# databases come from the flow's final stage.
+.PHONY: signoff
+signoff: $(BUILD)/channel_port/results/6_final.def $(BUILD)/honolulu_tme/results/6_final.def
+	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/channel_port)
+	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: bench synth early place-port equiv-port

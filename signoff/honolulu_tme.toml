@@ -1,0 +1,107 @@
+include = "signoff/honolulu_tme.limits.toml"
+design = "designs/honolulu_tme.json"
+patience = 3
+
+[vars]
+layout = "build/honolulu_tme/results"
+port = "build/channel_port"
+
+[files]
+synth = "build/honolulu_tme/synth/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/honolulu_tme.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/honolulu_tme.shift.sdc"]
+
+# PORT BUDGETS
+# The chain ends take 30% of the period of the clock they are timed on, as at the port.
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# The tester holds the functional pins during shift, which gives them 30% of the shift period each way.
+[[timing.port]]
+name = ["host_*", "ch*", "apb_*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# The hardened port: its views are written by the flow from the placed and routed port.
+[[macro]]
+name = "channel_port"
+lef = "$port/abstract/channel_port.lef"
+gds = "$port/results/6_final.gds"
+lib = { slow = "$port/abstract/channel_port_slow.lib", typical = "$port/abstract/channel_port_typical.lib", fast = "$port/abstract/channel_port_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "apb_presetn"]
+modes = ["func"]
+reason = "raw resets enter only their two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "apb_presetn"]
+modes = ["shift"]
+reason = "raw resets enter only their two-flop reset synchronizers, on scan_clk in shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_ch*_n"]
+modes = ["func"]
+reason = "each channel reset runs straight to its port, whose own reset synchronizer takes it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_apb.request_toggle*", "u_registers.u_core.acknowledge_toggle*"]
+gated_by = ["u_registers.u_pclk_reset.reset_n_sync*"]
+modes = ["func"]
+reason = "access and acknowledge toggles into two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_pclk_reset.reset_n_sync*"]
+modes = ["func"]
+reason = "the APB reset level enters the core domain through a plain two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_apb.access_*", "u_registers.u_core.response_*"]
+modes = ["func"]
+reason = "address, data and response are held from the toggle until the acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["host_*", "ch*_req_ready", "ch*_wd_ready", "ch*_rd_*", "apb_psel", "apb_penable", "apb_pwrite",
+        "apb_paddr", "apb_pwdata", "apb_pstrb", "apb_pprot"]
+modes = ["shift"]
+reason = "functional inputs are cut in shift, where scan_en holds every scan flop on SI"
