@@ -193,7 +193,8 @@ An APB4 slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11
 ``pclk`` cycles at most. ``apb_pstrb`` is honoured per byte on writes and ``apb_pprot`` is ignored.
 ``apb_pslverr`` is set, with no effect on any register, for an unmapped or unaligned address
 (``apb_paddr[1:0]`` not zero), an access while the core is in reset or in its init sweep, and a refused
-table write. Writes to read-only registers are ignored without an error.
+table write. Writes to read-only registers are ignored without an error. ``apb_pslverr`` is low outside
+the cycle in which ``apb_pready`` completes an access.
 
 Test
 ~~~~
@@ -348,7 +349,8 @@ Where requests meet
      - Before both drain writes of the line pass the redirect stage the request goes to the old frame,
        after them to the new one. They never pass in the same cycle because they need the same port.
    * - Host write to a dirty line during the final pass
-     - Held at the redirect stage until that line's drain writes have passed. The host sees back-pressure.
+     - Held at the redirect stage until that line's drain writes have passed. The engine recopies that
+       line next, so the host sees back-pressure for about one recopy.
    * - Two commits to one set
      - Cannot happen. One swap is active at a time and the engine reads the row at swap start.
    * - Samples from two ports
@@ -375,7 +377,8 @@ Where requests meet
    * - Access in the first cycle after a reset ends
      - Not accepted until the block behind the pin has left reset: ``host_req_ready`` rises after the init
        sweep, ``chN_req_valid`` and ``chN_rd_ready`` rise after the port's flush handshake, and APB
-       completes with ``apb_pslverr`` until the core has left reset.
+       completes with ``apb_pslverr`` until the core has left reset. An APB access that starts in the
+       first cycle after ``apb_presetn`` rises completes normally.
 
 Channel port pins
 -----------------
@@ -418,7 +421,8 @@ registers and outputs come from registers on both sides.
    * - ``core_wd_valid``, ``core_wd_data``
      - in
      - 1, 256
-     - write-data beat, sent only against a write-data credit
+     - write-data beat, sent only against a write-data credit; ``core_wd_data`` is shared by the four
+       ports of a leg and holds the port's beat only in the cycle of its ``core_wd_valid``
    * - ``core_wd_credit``
      - out
      - 1
@@ -454,10 +458,12 @@ registers and outputs come from registers on both sides.
 
 After ``core_ready`` rises the top holds 8 request credits, ``FIFO_DEPTH`` write-data credits and
 the port holds one landing credit. A credit pulse returns one entry. While ``core_ready`` is low the
-top counts no credits, the port returns none, and the top drops what it would have sent. The port
+top counts no credits and the port returns none. A request or beat that the top sent against its last
+credits can meet the first cycles of a flush, and the port then drops it. ``core_req_valid`` never
+depends on ``core_ready``, so no path runs from the port through the top and back. The port
 reports a sample one cycle after it registers a marked request, with the host's unit rather than the
 frame, so that a unit's traffic is counted for the unit wherever it lives.
 
 ``core_lost`` adds, at each flush, the demand requests that the core side had written and not yet
-seen taken. Because the read pointer reaches the core side through a two-flop synchronizer, up to two
+seen taken, and the demand requests that arrive while the core side is flushed. Because the read pointer reaches the core side through a two-flop synchronizer, up to two
 requests taken just before the flush can be counted too.

@@ -104,10 +104,11 @@ The budget from acceptance to the port FIFO write is 7 core cycles. The pipeline
      - set, bank and row, SRAM address and chip enable; the SRAM's input register is the stage register
    * - E2
      - read
-     - SRAM access (218 ps typical, 240 ps with the 10% derate), 16:1 bank mux, read register
+     - SRAM access (218 ps typical, 240 ps with the 10% derate), 16:1 bank mux, read register, dirty-bit
+       lookup
    * - E3
      - match
-     - 4-way tag compare, location select, inverse hash to the frame, dirty-bit lookup
+     - 4-way tag compare, location select, inverse hash to the frame, record flags
    * - E4
      - redirect
      - in-flight compare and old/new select, sampling mark, dirty mark, migration join, credit check
@@ -118,7 +119,10 @@ The budget from acceptance to the port FIFO write is 7 core cycles. The pipeline
      - port
      - the port registers the request into its request FIFO
 
-The in-flight compare and the old/new select complete in E4 alone. Two stalls exist:
+The in-flight compare and the old/new select complete in E4 alone. The record flags of each waiting
+request (unit X or Y, line below the read pointer, below the drain pointer, dirty) are registered and
+kept up to date from the events of each cycle, so E4 compares no pointer and reads no map. Two stalls
+exist:
 
 * a front stall holds the first two stages for one cycle whenever the table port is used for something
   other than a lookup (init, commit, APB, selection read), which inserts a bubble;
@@ -133,7 +137,9 @@ reads the held address again while the front is held.
 
 The table port grants in the order init, commit, APB, selection read. It grants nothing while the front
 is held or while the host request at the head has already waited a cycle, so a host request loses at
-most one cycle to the table port and stays within its 7-cycle budget.
+most one cycle to the table port and stays within its 7-cycle budget. The 16 banks take their write
+data from one register, loaded from the waiting write request, so a write is granted at the earliest
+one cycle after its request rises.
 
 Per cycle the redirect stage sends at most one demand request and one migration pair (two requests to
 different ports, one per tier), each to its port's transport register. Demand goes first at every
@@ -199,6 +205,9 @@ this gives about 4,430 cycles, against the goal of 4,515.
 * A drain pair writes X's line j into FY and Y's line j into FX in one cycle. Its four data beats follow
   from staging, one a cycle, against write-data credits: X's beat 0 to Y's port, Y's beat 0 to X's port,
   then both beat 1s. Each accepted pair takes two write-data credits on both ports.
+* The beats reach the ports through one write-data register per leg of the L, placed at its leg, which
+  drives the ``core_wd_data`` pins of the leg's four ports (0 to 3 south, 4 to 7 west). A port takes the
+  beat only in the cycle of its own ``core_wd_valid``, and each leg gets at most one beat a cycle.
 * Drain pairs of chunk k are offered once every read pair of chunk k has passed the redirect stage and
   at most two reads of the chunk are outstanding. Their staging reads wait until the fill of chunk k ends.
   Every read of the chunk is then ahead of those writes in every port, so nothing that the fill needs
@@ -219,10 +228,20 @@ line is left out of its chunk's drain and keeps its old frame, so
 ``moved(j) = (j < drain_pointer) and not dirty[j]``.
 
 After the last chunk, with no read outstanding, the final pass recopies the dirty lines as pairs in
-batches of up to 8 lines through staging SRAM 0, clearing ``dirty[j]`` as each drain pair passes. During
-the final pass a demand write to a line that is still dirty is held at the redirect stage until that
-line's drain has passed. A line written faster than it can be copied therefore costs the host a stall of
-at most one recopy, and the final pass always ends.
+batches through staging SRAM 0, clearing ``dirty[j]`` as each drain pair passes. A scan of the dirty map
+gives up to seven lines a batch, in slots 0 to 6. A batch is drained once all its reads have returned,
+and the lines of the next batch are read while it drains, into the slots whose drain pairs have been
+taken. Their data waits in the landing registers and the ports until that batch fills staging. A
+recopy read carries the migration tag ``{2'b00, 0, unit, 0, slot}``, and the slot takes the place of
+``j[5:2]`` in the staging row.
+
+During the final pass a demand write to a line that is still dirty is held at the redirect stage until
+that line's drain has passed. The redirect stage names the held line to the engine, which reads it next
+into slot 7, either at once into the batch being gathered, which it then closes, or during a drain for
+the next batch. The held line is drained first in its batch, and a batch that already holds it is
+closed. The host therefore waits about one recopy, that is the read latency and a few cycles. No write
+can make a line dirty again in the final pass, and every batch clears at least one line, so the final
+pass always ends.
 
 Commit
 ~~~~~~
@@ -253,7 +272,9 @@ of a unit is the smallest of its four counters.
 A unit whose estimate reaches ``HOT_THRESH`` gets an exact counter: 256 sets of four 32-bit ways (valid,
 24-bit unit, 7-bit count) over the two fakeram_256x64, indexed by bits 7:0 of hash 0, updated with the same read-then-write pattern. A
 new entry takes the invalid or lowest way. Samples from ports 4 to 7 are slow-tier accesses, and the
-tracker keeps the unit with the highest exact count among them as the candidate.
+tracker keeps the unit with the highest exact count among them as the candidate. The two units of a
+swap in progress are never the candidate. After the commit a unit moved into the slow tier can be, and
+is then swapped home.
 
 Every ``EPOCH_LEN`` x 1,024 cycles a sweep halves every counter, two cycles a row (512 cycles). Samples
 that meet the sweep are dropped and counted, and selection waits for it. The engine's Bloom estimates
