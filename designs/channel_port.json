@@ -95,6 +95,7 @@
       "+test=workload",
       "+test=swap",
       "+test=copy",
+      "+test=home",
       "+test=stall",
       "+test=full_set",
       "+test=reset_core",
