@@ -104,11 +104,11 @@ The budget from acceptance to the port FIFO write is 7 core cycles. The pipeline
      - set, bank and row, SRAM address and chip enable; the SRAM's input register is the stage register
    * - E2
      - read
-     - SRAM access (218 ps typical, 240 ps with the 10% derate), 16:1 bank mux, read register, dirty-bit
-       lookup
+     - SRAM access (218 ps typical, 240 ps with the 10% derate), bank select and read register in each
+       group of banks, dirty-bit lookup
    * - E3
      - match
-     - 4-way tag compare, location select, inverse hash to the frame, record flags
+     - join of the two groups, 4-way tag compare, location select, inverse hash to the frame, record flags
    * - E4
      - redirect
      - in-flight compare and old/new select, sampling mark, dirty mark, migration join, credit check
@@ -118,6 +118,12 @@ The budget from acceptance to the port FIFO write is 7 core cycles. The pipeline
    * - E6
      - port
      - the port registers the request into its request FIFO
+
+The remap banks stand in two groups up to 300 um apart, ten along the south-leg edge of the notch and six
+along its west-leg edge, so E2 has no 16:1 multiplexer. Each bank's read data is gated by its own bit of
+a registered one-hot select and ORed with the others of its group, and each group has its own read
+register. E3 begins with an OR of the two group registers, since the group that was not read holds zero.
+The table port's read result is taken the same way, into a second pair of group registers.
 
 The in-flight compare and the old/new select complete in E4 alone. The record flags of each waiting
 request (unit X or Y, line below the read pointer, below the drain pointer, dirty) are registered and
@@ -156,6 +162,11 @@ The redirect stage marks every second demand request that it sends. The port tha
 request reports the host's unit as a sample when it writes the FIFO, so samples reach the tracker at
 most once every two cycles, and a unit's accesses are counted for the unit rather than for the frame
 it occupies.
+
+While the tracker has a Bloom estimate waiting, the redirect stage leaves out the next mark, once for
+each estimate, and marks the following demand request instead. The gap reaches the tracker a few
+cycles later as a cycle in which no sample needs the Bloom SRAMs, and the estimate is served in it. A
+mark left out is a sample not taken, not a sample dropped, and ``SMP_DROP`` does not count it.
 
 Swap engine
 -----------
@@ -278,8 +289,11 @@ is then swapped home.
 
 Every ``EPOCH_LEN`` x 1,024 cycles a sweep halves every counter, two cycles a row (512 cycles). Samples
 that meet the sweep are dropped and counted, and selection waits for it. The engine's Bloom estimates
-use cycles in which no sample needs the SRAMs. One that has waited 256 cycles takes the next slot, and
-that sample is dropped and counted.
+use cycles in which no sample needs the SRAMs. At one sample every two cycles there is no such cycle,
+so an estimate that is not served at once has the redirect stage leave out one mark (see Request
+pipeline) and is served in the idle cycle that this gives, a few cycles later. An estimate that has
+still waited 256 cycles, as one can after an epoch sweep, takes the next slot, and that sample is
+dropped and counted.
 
 Clocking
 --------
