@@ -117,7 +117,8 @@ The budget from acceptance to the port FIFO write is 7 core cycles. The pipeline
      - one request register per port, placed at its leg of the L
    * - E6
      - port
-     - the port registers the request into its request FIFO
+     - the port stores the request from its pins into a request FIFO entry; the write pointer that
+       publishes it to the channel side moves one cycle later
 
 The remap banks stand in two groups up to 300 um apart, ten along the south-leg edge of the notch and six
 along its west-leg edge, so E2 has no 16:1 multiplexer. Each bank's read data is gated by its own bit of
