@@ -172,9 +172,10 @@ per ``clk_chN`` cycle. The rules for the controller:
 * Requests to one address are carried out in the order in which they were accepted on ``chN_req``.
 * A migration write (``chN_req_mig`` = 1, op 0x01) owns exactly two beats on ``chN_wd``, beat 0 then
   beat 1 of the 64-byte line, and migration writes take their beats in the order of their requests.
-  Beats may arrive before or after their request.
-* A migration read (op 0x00) is answered by two consecutive beats on ``chN_rd``, beat 0 then beat 1,
-  both with the read's tag. Migration reads are answered in the order in which they were accepted.
+  The port presents a write's beats only after the controller has accepted its request, so a
+  controller never holds beats of a request that a flush removed.
+* A migration read (op 0x00) is answered by two beats on ``chN_rd``, beat 0 then beat 1, both with the
+  read's tag and with no beat of another read between them. Idle cycles between the two are allowed. Migration reads are answered in the order in which they were accepted.
 * A controller may hold read data for up to 8 migration reads (16 beats) while ``chN_rd_ready`` is low
   and must keep accepting requests and write data meanwhile. The engine never has more than 8 migration
   reads outstanding on one port.
@@ -252,7 +253,8 @@ engine keeps running with them.
      - ``STATUS``
      - RO
      - 0x0
-     - bit 0 init sweep, bit 1 swap active, bit 2 epoch sweep, bit 3 idle (paused and no swap active)
+     - bit 0 init sweep, bit 1 swap active, bit 2 epoch sweep, bit 3 idle (paused, no selection or swap in progress, and every migration request and write beat
+       of the last swap has left the ports)
    * - 0x00C
      - ``EPOCH_LEN``
      - RW
@@ -328,8 +330,8 @@ after, through ``TBL_ADDR``, ``TBL_DATA`` and ``TBL_CMD``, with this sequence:
 2. read or write entries one at a time, polling ``TBL_CMD`` busy;
 3. clear ``CTRL.pause``.
 
-A table write is refused, and flagged, unless ``CTRL.pause`` is set and no swap is active, because the
-engine rewrites whole rows at its commit. Entries must be written in mutual pairs (each unit's location
+A table write is refused, and flagged, unless ``STATUS.idle`` is set, because the engine rewrites the
+whole row that it read for selection at its commit. Entries must be written in mutual pairs (each unit's location
 tag is the other's tag and each names the other's way); the hardware does not check this. Requests
 already past the table read use the entry they read.
 

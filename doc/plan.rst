@@ -98,10 +98,11 @@ The budget from acceptance to the port FIFO write is 7 core cycles. The pipeline
      - Work
    * - E0
      - accept
-     - request registered at the pins (two-entry skid register, registered ``host_req_ready``)
+     - request and its set registered at the pins (two-entry skid register, registered
+       ``host_req_ready``)
    * - E1
-     - hash
-     - set, bank and row, SRAM address and chip enable; the SRAM's input register is the stage register
+     - address
+     - bank and row, SRAM address and chip enable; the SRAM's input register is the stage register
    * - E2
      - read
      - SRAM access (218 ps typical, 240 ps with the 10% derate), bank select and read register in each
@@ -128,7 +129,11 @@ The table port's read result is taken the same way, into a second pair of group 
 
 The in-flight compare and the old/new select complete in E4 alone. The record flags of each waiting
 request (unit X or Y, line below the read pointer, below the drain pointer, dirty) are registered and
-kept up to date from the events of each cycle, so E4 compares no pointer and reads no map. Two stalls
+kept up to date from the events of each cycle, so E4 compares no pointer and reads no map. The events
+are the record's start and retirement, a read pair passing E4, a drain pair passing or being withdrawn,
+a dirty mark and a dirty clear. A request that loads its flags at E3 takes the events of that same
+cycle too, or a read issued beside a drain pair of its line would go to the old frame after the data
+had moved. Two stalls
 exist:
 
 * a front stall holds the first two stages for one cycle whenever the table port is used for something
@@ -144,9 +149,18 @@ reads the held address again while the front is held.
 
 The table port grants in the order init, commit, APB, selection read. It grants nothing while the front
 is held or while the host request at the head has already waited a cycle, so a host request loses at
-most one cycle to the table port and stays within its 7-cycle budget. The 16 banks take their write
-data from one register, loaded from the waiting write request, so a write is granted at the earliest
-one cycle after its request rises.
+most one cycle to the table port and stays within its 7-cycle budget. The engine and the register
+block sit far from the banks, so their requests are registered at the table, and the access to serve
+next is chosen one cycle ahead into a register of its own. The slot, its set and the SRAM address
+therefore all start from registers near the banks, and an access is granted at the earliest two
+cycles after its request rises. A requester holds its request until the grant. An access whose
+request an APB reset withdraws is dropped, unless it is granted in the same cycle.
+
+For their inputs the banks form three groups that stand close together (0 to 3 and 4 to 9 on the
+south-leg edge, 10 to 15 on the west-leg edge), and each group has its own registers for the write data
+and the init sweep, because one register cannot reach across the 200 um of the south-leg row in a
+cycle. A write loads its data into all three when it is chosen. The write-data registers hold zero
+during the init sweep.
 
 Per cycle the redirect stage sends at most one demand request and one migration pair (two requests to
 different ports, one per tier), each to its port's transport register. Demand goes first at every
@@ -156,6 +170,10 @@ bound, demand that saturates one port would stop every swap, because every swap 
 
 Each port's request FIFO holds 8 entries. The transport stage counts one credit per free entry, returned
 by the port as a pulse. Migration needs three credits and demand one, so two entries stay for demand.
+The ports are too far from the credit logic for their outputs to reach it in the same cycle, so each
+port's ready level and credit pulses are registered first, and its credits follow ``core_ready`` one
+cycle later. A migration pair is therefore sent only while the registered ready level of both its
+ports is high as well, as a demand request is.
 A request for a port that is not ready is dropped and counted in ``LOST_N``, so a port in reset never
 stops the host stream.
 
@@ -205,18 +223,25 @@ In phase k (0 to 16) the engine fills chunk k into SRAM ``k mod 2`` and drains c
 Each SRAM takes one access a cycle and a chunk is 256 beats, so a phase lasts at least 256 cycles and a
 swap at least 17 x 256 = 4,352 cycles. The first chunk's read latency and the commit come on top.
 With the testbench's controllers (40 ns read latency, about 55 core cycles through the port and back)
-this gives about 4,430 cycles, against the goal of 4,515.
+this gives about 4,450 cycles, against the goal of 4,515.
 
 * A copy read pair reads line j of X at FX and of Y at FY in one cycle. The migration tag is
   ``{2'b00, k mod 2, unit, j[5:2]}``, and the port number supplies ``j[1:0]``.
 * Reads for chunk k may start at the beginning of phase k-1. At most 8 reads are outstanding per port,
   which is what a controller may hold, so no request waits behind read data that has nowhere to go. Read
   data for chunk k enters staging only in phase k and waits in the port and the controller before that.
-* Each port's read data enters a landing register at the top against one credit. A round-robin arbiter
-  writes one landing register into staging each cycle.
+* Each port's read data enters a landing register at the top against one credit. In each leg of the L
+  a round-robin arbiter moves one landing register a cycle into a leg register placed at that leg, and
+  the two leg registers write staging one a cycle, in turn when both are full. A landing register is
+  free again once its beat has reached the leg register. The arbiters compare with the fill state
+  (whether the buffer may be written, and which one) registered at each leg from the engine's state of
+  the next cycle. That copy is exact while the chunks are copied and one cycle late when the pass
+  changes, which is safe because no beat of the old buffer is then left and none of the new one has
+  arrived. The leg register adds one cycle to the end of each chunk's fill.
 * A drain pair writes X's line j into FY and Y's line j into FX in one cycle. Its four data beats follow
   from staging, one a cycle, against write-data credits: X's beat 0 to Y's port, Y's beat 0 to X's port,
-  then both beat 1s. Each accepted pair takes two write-data credits on both ports.
+  then both beat 1s. Each accepted pair takes two write-data credits on both ports. The ports'
+  write-data credit pulses are registered before they are counted, as the request credits are.
 * The beats reach the ports through one write-data register per leg of the L, placed at its leg, which
   drives the ``core_wd_data`` pins of the leg's four ports (0 to 3 south, 4 to 7 west). A port takes the
   beat only in the cycle of its own ``core_wd_valid``, and each leg gets at most one beat a cycle.
@@ -224,7 +249,11 @@ this gives about 4,430 cycles, against the goal of 4,515.
   at most two reads of the chunk are outstanding. Their staging reads wait until the fill of chunk k ends.
   Every read of the chunk is then ahead of those writes in every port, so nothing that the fill needs
   waits behind them. Drain pairs go before read pairs, and an offer that is not accepted may change, so a
-  drain offer whose line is marked dirty is withdrawn.
+  drain offer whose line is marked dirty is withdrawn. The offer registers are loaded from the dirty
+  map's next value, which includes a mark made in the same cycle.
+* A staging row is never written while one of its drain beats is unread. A final batch, the commit and
+  the next swap's first fill wait for the last drain beat of the buffer, and the staging write asserts
+  the rule.
 * ``SWAP_CYCLES`` counts from the first cycle of the swap record to the cycle of the commit write.
 
 Redirect and dirty lines
@@ -267,9 +296,18 @@ Resets during a swap
 ~~~~~~~~~~~~~~~~~~~~
 
 A core reset is a cold reset. The table is cleared in the init sweep, the swap is abandoned and every unit
-is home. A channel reset of port N zeroes its credits. Reads outstanding on N count as returned, the
-engine waits for the port, and the swap then goes on. The map stays consistent, and the contents of the
-reset sub-channel are lost, as they are without a swap.
+is home. The data of every unit that was displaced or in a swap is lost with the map, so firmware saves
+the map only after ``STATUS.idle``. The engine keeps ``STATUS`` swap active after the commit until every
+migration request and write beat of the swap has left the ports (all request and write-data credits are
+back), because a reset that flushed the last drain writes would otherwise leave both units with the
+other's lines.
+
+A channel reset of port N zeroes its credits. Reads outstanding on N count as returned, and the landing
+register of port N is emptied without a credit pulse and its beat count restarts, so the port's
+reloaded credit never meets a full register. The engine waits for the port, and the swap then goes on.
+The map stays consistent. The reset sub-channel loses its contents, as it would without a swap, and the
+swap also loses the lines whose copy read on N had not returned, even where they now live on the other
+tier's port.
 
 Hotness tracker
 ---------------
