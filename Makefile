@@ -45,7 +45,8 @@ bench:
 	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/top-bench,--only lock$(comma)design$(comma)bench)
 
 # EARLY CONSTRAINT CHECKS
-# Each level is judged on its placed layout once the flow has written one, else on its netlist.
+# Each level is judged on its netlist, since CI runs this before placement and a placed layout left in
+# build/ may be older than the RTL. A placed DEF given as PORT_EARLY or TOP_EARLY adds the tap rule.
 PORT_EARLY ?= $(PORT_SYNTH)/synth.v
 TOP_EARLY ?= $(TOP_SYNTH)/synth.v
 
@@ -66,7 +67,10 @@ endif
 # LAYOUT
 # flow/flow.mk holds the floorplan, placement, routing and abstract steps of both levels (place-port,
 # place-top), which take the netlists above. The flow reads the functional constraints.
-FLOW_THREADS := $(THREADS)
+# One placement run at a time takes 8 of the machine's 15 cores.
+FLOW_THREADS := 8
+SYNTH_NETLIST_channel_port := $(PORT_SYNTH)/synth.v
+SYNTH_NETLIST_honolulu_tme := $(TOP_SYNTH)/synth.v
 FLOW_SDC_channel_port := constraints/channel_port.func.sdc
 FLOW_SDC_honolulu_tme := constraints/honolulu_tme.func.sdc
 

@@ -22,6 +22,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# SLEW LIMITS
+# The cells' Liberty limit of 320 ps, set in the SDC so that placement repair works to it and sign-off
+# holds every net to it at every corner.
+set_max_transition 320 [current_design]
+
 # CORE INTERFACE
 # The top registers both ends of every core_* wire and takes half the period for its side.
 set core_inputs [get_ports -filter "direction == input" {core_* scan_in*}]

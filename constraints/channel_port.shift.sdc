@@ -20,6 +20,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# SLEW LIMITS
+# The cells' Liberty limit of 320 ps, set in the SDC so that placement repair works to it and sign-off
+# holds every net to it at every corner.
+set_max_transition 320 [current_design]
+
 # SCAN INTERFACE
 # The top threads the port's chains into its own and takes 30% of the shift period on each side.
 set scan_outside [at_mean_arrival scan_clk]

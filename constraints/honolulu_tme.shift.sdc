@@ -27,6 +27,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# SLEW LIMITS
+# The cells' Liberty limit of 320 ps, set in the SDC so that placement repair works to it and sign-off
+# holds every net to it at every corner. It also binds the fakerams' inputs, which their Liberty's 227 ps
+# does not reach, because the timer applies that library default to outputs only. set_max_transition takes
+# no pins, so the flow puts 227 ps on the input pins of its own copy of their Liberty.
+set_max_transition 320 [current_design]
+
 # SCAN INTERFACE
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]

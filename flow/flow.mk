@@ -1,4 +1,3 @@
-FLOW_THREADS ?= 8
 FLOW_LEVELS := channel_port honolulu_tme
 
 SYNTH_NETLIST_channel_port ?= build/channel_port/synth/synth.v
@@ -9,14 +8,17 @@ FLOW_SDC_honolulu_tme ?= constraints/honolulu_tme.func.sdc
 flow_results = build/$(1)/results
 PORT_ABSTRACT := build/channel_port/abstract
 PORT_ABSTRACT_FILES := $(PORT_ABSTRACT)/channel_port.lef $(PORT_ABSTRACT)/channel_port_slow.lib \
-	$(PORT_ABSTRACT)/channel_port_fast.lib
+	$(PORT_ABSTRACT)/channel_port_typical.lib $(PORT_ABSTRACT)/channel_port_fast.lib
+SRAM_LIBERTY := build/honolulu_tme/liberty
+SRAM_LIBERTY_FILES := $(foreach sram,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(SRAM_LIBERTY)/$(sram).lib)
 
 # The open flow, with the project's tool and a fixed thread count so that runs repeat
 # $(1) level, $(2) further variables and targets
 define flow_make
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_TOOL_VARS) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_FLOW=$(CURDIR)/flow \
-	PORT_ABSTRACT=$(CURDIR)/$(PORT_ABSTRACT) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(CURDIR)/$(FLOW_SDC_$(1)) \
+	PORT_ABSTRACT=$(CURDIR)/$(PORT_ABSTRACT) SRAM_LIBERTY=$(CURDIR)/$(SRAM_LIBERTY) \
+	NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(CURDIR)/$(FLOW_SDC_$(1)) \
 	WORK_HOME=$(CURDIR)/build/$(1) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
 	LOG_DIR=$(CURDIR)/build/$(1)/logs REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
 	OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
@@ -44,8 +46,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: place-port abstract-port
 place-port: $(call flow_results,channel_port)/3_place.odb
 
-# One LEF, and one Liberty file per corner, each written in a session with that corner alone, from the
-# SDC without set_driving_cell.
+# One LEF, and one Liberty file for each of the slow, typical and fast corners, each written in a session
+# with that corner alone, from the SDC without set_driving_cell.
 abstract-port: $(PORT_ABSTRACT_FILES)
 
 $(PORT_ABSTRACT)/channel_port.sdc: $(call flow_results,channel_port)/3_place.odb
@@ -62,7 +64,14 @@ $(PORT_ABSTRACT)/channel_port.lef: $(PORT_ABSTRACT)/channel_port_slow.lib
 .PHONY: place-top
 place-top: $(call flow_results,honolulu_tme)/3_place.odb
 
-$(call flow_results,honolulu_tme)/1_synth.odb: $(PORT_ABSTRACT_FILES)
+$(call flow_results,honolulu_tme)/1_synth.odb: $(PORT_ABSTRACT_FILES) $(SRAM_LIBERTY_FILES)
+
+# The fakerams' Liberty gives its 227 ps slew limit only as default_max_transition, which the timer
+# applies to outputs. The top reads a copy with that limit on every input pin as well, so that repair
+# holds the SRAMs' inputs to it.
+$(SRAM_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed 's/^\( *\)direction : input;/&\n\1max_transition : 0.227;/' $< > $@
 
 # PICTURES AND CHECKS
 # The router draws no pictures, so OpenROAD draws them from the DEF written after detailed placement.

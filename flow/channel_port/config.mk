@@ -10,14 +10,15 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# Synthesis gives 1524 um2, and the scan flops add 284 um2 (3890 DFFHQNx1 to SDFHx1). With the taps that
-# is 58% of a 50.274 x 62.64 um core. The core height leaves the west edge's 622 pins at two M4 tracks
-# (59.7 um) room for corner keep-outs. The core keeps 1.08 um to the die on every side, so the M5 straps
-# stop short of the north pins.
-export DIE_AREA = 0 0 52.434 64.80
-export CORE_AREA = 1.08 1.08 51.354 63.72
+# Synthesis gives 1909 um2 at FIFO_DEPTH 6, and the scan flops add 363 um2 (4981 DFFHQNx1 to SDFHx1).
+# With the taps and placement repair that is 58% of a 64.908 x 62.64 um core. The core height leaves the
+# west edge's 622 pins at two M4 tracks (59.7 um) room for corner keep-outs, so the port grew in width
+# only. The core keeps 1.08 um to the die on every side, so the M5 straps stop short of the north pins.
+export DIE_AREA = 0 0 67.068 64.80
+export CORE_AREA = 1.08 1.08 65.988 63.72
 export IO_CONSTRAINTS = $(PROJECT_FLOW)/scripts/port_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5

@@ -3,16 +3,17 @@ export DESIGN_NICKNAME = honolulu_tme
 export PLATFORM = asap7
 export PROJECT_FLOW ?= $(CURDIR)/flow
 export PORT_ABSTRACT ?= $(CURDIR)/build/channel_port/abstract
+export SRAM_LIBERTY ?= $(CURDIR)/build/honolulu_tme/liberty
 
 # LIBRARIES
 # RVT first, as in synthesis; timing repair may take LVT and SLVT. The port is a hard macro with a
-# Liberty view per corner.
+# Liberty view per corner. The SRAMs' Liberty is the flow's copy, with their slew limit on the inputs.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 SRAMS = fakeram_256x128 fakeram7_256x256 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(PORT_ABSTRACT)/channel_port.lef
-SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIBERTY)/$(sram).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_ABSTRACT)/channel_port_fast.lib
 
