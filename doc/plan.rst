@@ -109,7 +109,7 @@ The budget from acceptance to the port FIFO write is 7 core cycles. The pipeline
        group of banks, dirty-bit lookup
    * - E3
      - match
-     - join of the two groups, 4-way tag compare, location select, inverse hash to the frame, record flags
+     - join of the three groups, 4-way tag compare, location select, inverse hash to the frame, record flags
    * - E4
      - redirect
      - in-flight compare and old/new select, sampling mark, dirty mark, migration join, credit check
@@ -121,11 +121,13 @@ The budget from acceptance to the port FIFO write is 7 core cycles. The pipeline
      - the port stores the request from its pins into a request FIFO entry; the write pointer that
        publishes it to the channel side moves one cycle later
 
-The remap banks stand in two groups up to 300 um apart, ten along the south-leg edge of the notch and six
-along its west-leg edge, so E2 has no 16:1 multiplexer. Each bank's read data is gated by its own bit of
-a registered one-hot select and ORed with the others of its group, and each group has its own read
-register. E3 begins with an OR of the two group registers, since the group that was not read holds zero.
-The table port's read result is taken the same way, into a second pair of group registers.
+The remap banks stand up to 300 um apart, ten along the south-leg edge of the notch and six along its
+west-leg edge. They form three groups of banks that stand close together (0 to 3 and 4 to 9 on the
+south-leg edge, 10 to 15 on the west-leg edge), because one register cannot reach across the 200 um of
+the south-leg row in a cycle, so E2 has no 16:1 multiplexer. Each bank's read data is gated by its own
+bit of a registered one-hot select and ORed with the others of its group, and each group has its own
+read register. E3 begins with an OR of the three group registers, since a group that was not read holds
+zero. The table port's read result is taken the same way, into a second set of group registers.
 
 The in-flight compare and the old/new select complete in E4 alone. The record flags of each waiting
 request (unit X or Y, line below the read pointer, below the drain pointer, dirty) are registered and
@@ -151,16 +153,15 @@ The table port grants in the order init, commit, APB, selection read. It grants 
 is held or while the host request at the head has already waited a cycle, so a host request loses at
 most one cycle to the table port and stays within its 7-cycle budget. The engine and the register
 block sit far from the banks, so their requests are registered at the table, and the access to serve
-next is chosen one cycle ahead into a register of its own. The slot, its set and the SRAM address
+next is chosen one cycle ahead into a register of its own. The order applies to that choice, so an
+access that has been chosen is not overtaken by a later request. The slot, its set and the SRAM address
 therefore all start from registers near the banks, and an access is granted at the earliest two
 cycles after its request rises. A requester holds its request until the grant. An access whose
 request an APB reset withdraws is dropped, unless it is granted in the same cycle.
 
-For their inputs the banks form three groups that stand close together (0 to 3 and 4 to 9 on the
-south-leg edge, 10 to 15 on the west-leg edge), and each group has its own registers for the write data
-and the init sweep, because one register cannot reach across the 200 um of the south-leg row in a
-cycle. A write loads its data into all three when it is chosen. The write-data registers hold zero
-during the init sweep.
+Each group of banks also has its own registers for the write data and the init sweep. A write loads
+its data into all three when it is chosen, and the write-data registers hold zero during the init
+sweep.
 
 Per cycle the redirect stage sends at most one demand request and one migration pair (two requests to
 different ports, one per tier), each to its port's transport register. Demand goes first at every
@@ -236,8 +237,8 @@ this gives about 4,450 cycles, against the goal of 4,515.
   free again once its beat has reached the leg register. The arbiters compare with the fill state
   (whether the buffer may be written, and which one) registered at each leg from the engine's state of
   the next cycle. That copy is exact while the chunks are copied and one cycle late when the pass
-  changes, which is safe because no beat of the old buffer is then left and none of the new one has
-  arrived. The leg register adds one cycle to the end of each chunk's fill.
+  changes, which can only hold a beat back for a cycle or leave open a buffer that has no beat to
+  take. The leg register adds one cycle to the end of each chunk's fill.
 * A drain pair writes X's line j into FY and Y's line j into FX in one cycle. Its four data beats follow
   from staging, one a cycle, against write-data credits: X's beat 0 to Y's port, Y's beat 0 to X's port,
   then both beat 1s. Each accepted pair takes two write-data credits on both ports. The ports'
