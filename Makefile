@@ -44,6 +44,12 @@ bench:
 	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/port-bench,--only lock$(comma)design$(comma)bench)
 	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/top-bench,--only lock$(comma)design$(comma)bench)
 
+# MUTANTS
+.PHONY: mutants
+mutants:
+	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/port-mutants,--only mutants)
+	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/top-mutants,--only mutants)
+
 # EARLY CONSTRAINT CHECKS
 # Each level is judged on its netlist, since CI runs this before placement and a placed layout left in
 # build/ may be older than the RTL. A placed DEF given as PORT_EARLY or TOP_EARLY adds the tap rule.
@@ -54,6 +60,13 @@ TOP_EARLY ?= $(TOP_SYNTH)/synth.v
 early: $(PORT_EARLY) $(TOP_EARLY)
 	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/port-early,--early $(PORT_EARLY))
 	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/top-early,--early $(TOP_EARLY))
+
+# In CI the port is judged on the DEF that it placed and the top, which CI does not place, on its netlist
+# with the port's views.
+.PHONY: early-ci
+early-ci: $(BUILD)/channel_port/results/3_place.odb $(TOP_SYNTH)/synth.v
+	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/port-early,--early $(BUILD)/channel_port/results/3_place.def)
+	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/top-early,--early $(TOP_SYNTH)/synth.v)
 
 # MODELS
 .PHONY: model
@@ -90,6 +103,39 @@ signoff: $(BUILD)/channel_port/results/6_final.def $(BUILD)/honolulu_tme/results
 	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/channel_port)
 	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme)
 
+# PLACED DESIGN GATE
+# The placed port must have every endpoint constrained, every SDC name matched, every macro legal and
+# every supply pin connected. The timer only warns for a name that matches nothing, so the log is read.
+PLACED_LIBS = $(foreach vt,R L SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2201*.lib*) \
+	$(filter-out %250407.lib.gz,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2111*.lib.gz)))
+
+# $(1) DEF, $(2) SDC, $(3) log
+define check_placed
+LEF_FILES="$(LAYOUT_LEFS)" LIB_FILES="$(PLACED_LIBS)" DEF_FILE=$(1) SDC_FILE=$(2) \
+	openroad -no_init -no_splash -exit scripts/check_placed.tcl 2>&1 | grep -v STA-1212 | tee $(3) && \
+	! grep -q "STA-[0-9]*\].* not found" $(3)
+endef
+
+.PHONY: check-placed-port check-placed-bad
+check-placed-port: $(BUILD)/channel_port/results/3_place.odb
+	$(call check_placed,$(BUILD)/channel_port/results/3_place.def,constraints/channel_port.func.sdc,$(BUILD)/channel_port/reports/check_placed.log)
+
+# The gate must refuse the bad case in tests/cases: an SDC that names a missing port and clocks half
+# the registers.
+check-placed-bad: $(BUILD)/channel_port/results/3_place.odb
+	mkdir -p $(BUILD)/checks
+	! ( $(call check_placed,$(BUILD)/channel_port/results/3_place.def,tests/cases/placed_bad_port/channel_port.sdc,$(BUILD)/checks/check_placed_bad.log) )
+
+# The floorplan check must refuse its bad case in tests/cases too.
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	mkdir -p $(BUILD)/checks
+	! LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=tests/cases/floorplan_bad_port/channel_port.def \
+		CONFIG_FILE=tests/cases/floorplan_bad_port/config.mk \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/checks/check_floorplan_bad.log 2>&1
+	grep -q "missed" $(BUILD)/checks/check_floorplan_bad.log
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: bench synth early place-port equiv-port
+ci: bench mutants synth place-port abstract-port check-placed-port check-placed-bad \
+	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port
