@@ -9,3 +9,8 @@ place-port-noslew,2026-12-25,8d81f2f,channel_port,placement,14.7,0.0,,,,1875,912
 place-top-noslew,2026-12-25,8d81f2f,honolulu_tme,placement,-315.1,-48863.3,,,,76654,77802,netlist of synth-top; SDC as committed; 679 clk_core endpoints fail; fakeram addr_in slew 1265 ps; worst clk_ch +262.9; utilization 40%
 place-port-slew,2026-12-25,8d81f2f,channel_port,placement,-16.5,-36.9,,,,1876,9149,as place-port-noslew with set_max_transition 320; 4 clk_core endpoints fail on the core_lost adder; clk_ch +312.0
 place-top-slew,2026-12-25,8d81f2f,honolulu_tme,placement,-163.3,-1993.0,,47671,,76900,81161,as place-top-noslew with set_max_transition 320 and fakeram inputs at 227 ps in the flow's Liberty copy; 34 clk_core endpoints fail; no slew violation; worst clk_ch +239.8; overflow from a global route of the placement without a clock tree
+place-port-inputreg,2026-12-25,6a05e9d,channel_port,placement,219.7,0.0,,,,2501,11304,RTL of 2969ee5 (input registers; FIFO_DEPTH 6) on a 68.742 x 62.64 um core; clk_ch +373.0; utilization 58.1%; 79% on the old 50.274 um core
+place-top-inputreg,2026-12-25,6a05e9d,honolulu_tme,placement,-101.6,-1271.2,,59165,,86168,81103,uncommitted split read mux; 39 clk_core endpoints fail (engine copy to staging; remap init_busy to bank wd_in; tracker stage2 to stage3); worst clk_ch +261.7; overflow from a global route without a clock tree
+place-port-store,2026-12-25,1abc500,channel_port,placement,220.0,0.0,,,,2353,10618,core inputs stored in the FIFO entries; 64.908 x 62.64 um core; clk_ch +316.8; utilization 57.9%
+place-top-landed,2026-12-25,e4d0ec9,honolulu_tme,placement,-83.1,-1011.2,,,,84138,79224,committed top with the port of place-port-store; 10 endpoints remap init_busy to bank wd_in; 29 engine copy to staging (-43.2); worst clk_ch +257.6
+place-top-groups,2026-12-25,391c32c,honolulu_tme,placement,31.7,0.0,,55638,,84696,82821,top RTL with bank input groups and engine landing changes; port of place-port-store; worst clk_ch +271.1; pclk +3464.1; overflow M6 25942 M7 16363 M2 5346 M4 4369 M3 2074 M5 1544 from a global route without a clock tree
