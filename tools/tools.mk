@@ -64,3 +64,22 @@ endef
 define run_signoff
 $(SIGNOFF) run $(1) -j $(THREADS) --out $(2) $(3)
 endef
+
+# NETLIST OF A PLACED DATABASE
+# $(1) database, $(2) netlist
+define write_placed_netlist
+mkdir -p $(dir $(2))
+printf 'read_db %s\nwrite_verilog %s\nexit\n' $(1) $(2) > $(2).tcl
+$(ROUTER) -no_init -no_splash -exit $(2).tcl
+endef
+
+# EQUIVALENCE OF A PLACED NETLIST
+# As check_equivalence, with the libraries of every flavour that timing repair may use.
+# $(1) top, $(2) check folder, $(3) netlist, $(4) sources, $(5) job file, $(6) libraries
+define check_placed_equivalence
+rm -rf $(2)/in && mkdir -p $(2)/in/lib
+cp $(6) $(2)/in/lib/
+cp $(3) $(2)/in/net.v
+$(SYNTHESIS) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(4)
+cd $$(realpath $(2)) && $(EQUIVALENCE) --config $(CURDIR)/$(5) 2>&1 | tee check.log
+endef
