@@ -38,6 +38,17 @@ PORT_EQUIVALENCE ?= $(BUILD)/channel_port/equivalence
 equiv-port: $(PORT_SYNTH)/synth.v
 	$(call check_equivalence,channel_port,$(PORT_EQUIVALENCE),$(PORT_SYNTH)/synth.v,$(PORT_SYNTH)/stages,$(PORT_RTL),$(PORT_EQUIVALENCE_JOB),$(PORT_PARAMETERS))
 
+# The last netlist of the port's flow in CI is the placed one, with its scan flops, compared in functional
+# mode (scan_en and test_mode held at 0).
+PORT_PLACED_NETLIST := $(BUILD)/channel_port/placed/channel_port.v
+
+.PHONY: equiv-port-placed
+$(PORT_PLACED_NETLIST): $(BUILD)/channel_port/results/3_place.odb
+	$(call write_placed_netlist,$(BUILD)/channel_port/results/3_place.odb,$@)
+
+equiv-port-placed: $(PORT_PLACED_NETLIST)
+	$(call check_placed_equivalence,channel_port,$(BUILD)/channel_port/equivalence-placed,$(PORT_PLACED_NETLIST),$(PORT_RTL),tools/eqcheck_port_placed.yaml,$(PLACED_LIBS))
+
 # TESTBENCH
 .PHONY: bench
 bench:
@@ -138,4 +149,4 @@ check-floorplan-bad:
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: bench mutants synth place-port abstract-port check-placed-port check-placed-bad \
-	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port
+	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed
