@@ -132,3 +132,49 @@ now carries, and the test or run that covers it. Later faults are added at the e
      - high
      - A reset that comes from the other domain enters as a level through a plain two-flop synchronizer.
      - bench run sweeping each reset edge over one crossing; crossings check at sign-off
+   * - M1
+     - Two dirty lines 64 apart in one final batch share a staging row and a tag, so one line's data is
+       drained into the other.
+     - high
+     - Final-pass reads carry a batch slot in place of ``j[5:2]`` in the tag and the staging row.
+     - message model (weaker rule kept as a counterexample)
+   * - M2
+     - The final pass refills a staging row whose drain beat the controller has not yet taken.
+     - medium
+     - A final batch, the commit and the next swap's first fill wait for the buffer's last drain beat.
+     - message model
+   * - M3
+     - A channel reset with a full landing register: the port reloads its credit and sends over it.
+     - high
+     - The top empties that landing register without a credit pulse when the port's ready falls.
+     - message model
+   * - M4
+     - A planned reset right after a commit flushes the swap's last drain writes, so both units hold each
+       other's lines.
+     - high
+     - ``STATUS.idle`` waits until the swap's migration traffic has left the ports.
+     - message model
+   * - M5
+     - A controller takes write beats before their request, and a core reset flushes the request, so
+       the next write takes the old beats.
+     - high
+     - The port shows a write's beats only after its request was accepted.
+     - message model; port regression
+   * - M6
+     - A request loads its record flags in the cycle a drain pair of its line passes, misses that event
+       and goes to the old frame after the data moved.
+     - high
+     - Flags loaded at E3 take the events of their load cycle.
+     - pipeline model
+   * - M7
+     - A drain offer is formed in the cycle a demand write marks its line dirty, and the stale copy is
+       drained over the new write.
+     - high
+     - Offers are formed from the dirty map's next value.
+     - pipeline model
+   * - M8
+     - Firmware writes the table between the selection read and the commit, and the commit writes the
+       old row back.
+     - medium
+     - Table writes need ``STATUS.idle``, which includes no selection in progress.
+     - pipeline model
