@@ -83,3 +83,15 @@ cp $(3) $(2)/in/net.v
 $(SYNTHESIS) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(4)
 cd $$(realpath $(2)) && $(EQUIVALENCE) --config $(CURDIR)/$(5) 2>&1 | tee check.log
 endef
+
+# FOUR-STATE SIMULATION
+# Every bench run in the simulator, from unknown flop and memory contents; any failure stops the loop.
+# $(1) file list, $(2) bench top, $(3) plusargs, $(4) log folder
+define simulate_four_state
+mkdir -p $(4)
+for run in $(3); do \
+	timeout 300 $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 $$run +period_ns=0.941 > $(4)/$${run#+test=}.log 2>&1 || exit 1; \
+	tail -n 1 $(4)/$${run#+test=}.log | grep -qx "BENCH PASS" || exit 1; \
+	echo "$$run: BENCH PASS"; \
+done
+endef
