@@ -55,6 +55,17 @@ bench:
 	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/port-bench,--only lock$(comma)design$(comma)bench)
 	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/top-bench,--only lock$(comma)design$(comma)bench)
 
+# FOUR-STATE BENCH
+# The same runs with unknown start values, so a control output that stays unknown after reset fails.
+BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/honolulu_tme.json)
+BENCH_RUNS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/honolulu_tme.json)
+
+.PHONY: bench-4state
+bench-4state:
+	mkdir -p $(BUILD)/bench-4state
+	printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench-4state/files.f
+	$(call simulate_four_state,$(BUILD)/bench-4state/files.f,tb_top,$(BENCH_RUNS),$(BUILD)/bench-4state)
+
 # MUTANTS
 .PHONY: mutants
 mutants:
