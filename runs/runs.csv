@@ -14,3 +14,4 @@ place-top-inputreg,2026-12-25,6a05e9d,honolulu_tme,placement,-101.6,-1271.2,,591
 place-port-store,2026-12-25,1abc500,channel_port,placement,220.0,0.0,,,,2353,10618,core inputs stored in the FIFO entries; 64.908 x 62.64 um core; clk_ch +316.8; utilization 57.9%
 place-top-landed,2026-12-25,e4d0ec9,honolulu_tme,placement,-83.1,-1011.2,,,,84138,79224,committed top with the port of place-port-store; 10 endpoints remap init_busy to bank wd_in; 29 engine copy to staging (-43.2); worst clk_ch +257.6
 place-top-groups,2026-12-25,391c32c,honolulu_tme,placement,31.7,0.0,,55638,,84696,82821,top RTL with bank input groups and engine landing changes; port of place-port-store; worst clk_ch +271.1; pclk +3464.1; overflow M6 25942 M7 16363 M2 5346 M4 4369 M3 2074 M5 1544 from a global route without a clock tree
+place-top-model-rules,2026-12-25,b2d389c,honolulu_tme,placement,-23.5,-53.7,,,,84757,,top RTL with the Murphi models' rules (landing flush; traffic wait after the commit; engine-idle table writes; record load cycle); synthesis 42318 cells; port of place-port-store; 3 clk_core endpoints fail (remap spare to bank addr_in); worst clk_ch +255.6; pclk +3768.7; utilization 44.4%
