@@ -111,14 +111,16 @@ now carries, and the test or run that covers it. Later faults are added at the e
        counted for its cold partner and the pair is swapped back.
      - medium
      - The host's unit travels beside each marked request to the sampler and is reported as the sample.
-     - bench workload run checks that a swapped hot unit is not swapped back
+     - bench run ``test=home``: a unit displaced into the slow tier is counted by its own accesses and
+       selected, then swapped home with its partner
    * - C4
      - Demand that saturates one port takes every credit, so the migration pairs that need that port
        never go and all swapping stops.
      - high
      - A migration pair that has waited 64 cycles for a port takes its next credit, and migration uses any
        port that demand does not use in that cycle.
-     - workload run requires swaps to complete; message model with saturating demand
+     - workload run requires at least two swaps to commit under full load; pipeline model runs with
+       demand saturating a port
    * - C5
      - A channel reset leaves the top with wrong credits, and copy reads lost to it never return, so the
        swap waits forever.
