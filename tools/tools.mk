@@ -44,6 +44,7 @@ endef
 
 # EQUIVALENCE
 PORT_EQUIVALENCE_JOB := tools/eqcheck_port.yaml
+PORT_PLACED_EQUIVALENCE_JOB := tools/eqcheck_port_placed.yaml
 
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real
 # folder of $(2) with its inputs in in/ below it.
