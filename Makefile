@@ -47,7 +47,7 @@ $(PORT_PLACED_NETLIST): $(BUILD)/channel_port/results/3_place.odb
 	$(call write_placed_netlist,$(BUILD)/channel_port/results/3_place.odb,$@)
 
 equiv-port-placed: $(PORT_PLACED_NETLIST)
-	$(call check_placed_equivalence,channel_port,$(BUILD)/channel_port/equivalence-placed,$(PORT_PLACED_NETLIST),$(PORT_RTL),tools/eqcheck_port_placed.yaml,$(PLACED_LIBS))
+	$(call check_placed_equivalence,channel_port,$(BUILD)/channel_port/equivalence-placed,$(PORT_PLACED_NETLIST),$(PORT_RTL),$(PORT_PLACED_EQUIVALENCE_JOB),$(PLACED_LIBS))
 
 # TESTBENCH
 .PHONY: bench
