@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD := build
+BUILD ?= build
 comma := ,
 
 include tools/tools.mk

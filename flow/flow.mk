@@ -1,15 +1,15 @@
 FLOW_LEVELS := channel_port honolulu_tme
 
-SYNTH_NETLIST_channel_port ?= build/channel_port/synth/synth.v
-SYNTH_NETLIST_honolulu_tme ?= build/honolulu_tme/synth/synth.v
+SYNTH_NETLIST_channel_port ?= $(BUILD)/channel_port/synth/synth.v
+SYNTH_NETLIST_honolulu_tme ?= $(BUILD)/honolulu_tme/synth/synth.v
 FLOW_SDC_channel_port ?= constraints/channel_port.func.sdc
 FLOW_SDC_honolulu_tme ?= constraints/honolulu_tme.func.sdc
 
-flow_results = build/$(1)/results
-PORT_ABSTRACT := build/channel_port/abstract
+flow_results = $(BUILD)/$(1)/results
+PORT_ABSTRACT := $(BUILD)/channel_port/abstract
 PORT_ABSTRACT_FILES := $(PORT_ABSTRACT)/channel_port.lef $(PORT_ABSTRACT)/channel_port_slow.lib \
 	$(PORT_ABSTRACT)/channel_port_typical.lib $(PORT_ABSTRACT)/channel_port_fast.lib
-SRAM_LIBERTY := build/honolulu_tme/liberty
+SRAM_LIBERTY := $(BUILD)/honolulu_tme/liberty
 SRAM_LIBERTY_FILES := $(foreach sram,fakeram_256x128 fakeram7_256x256 fakeram_256x64,$(SRAM_LIBERTY)/$(sram).lib)
 
 # The open flow, with the project's tool and a fixed thread count so that runs repeat
@@ -17,12 +17,12 @@ SRAM_LIBERTY_FILES := $(foreach sram,fakeram_256x128 fakeram7_256x256 fakeram_25
 define flow_make
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(FLOW_TOOL_VARS) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_FLOW=$(CURDIR)/flow \
-	PORT_ABSTRACT=$(CURDIR)/$(PORT_ABSTRACT) SRAM_LIBERTY=$(CURDIR)/$(SRAM_LIBERTY) \
+	PORT_ABSTRACT=$(abspath $(PORT_ABSTRACT)) SRAM_LIBERTY=$(abspath $(SRAM_LIBERTY)) \
 	NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(CURDIR)/$(FLOW_SDC_$(1)) \
-	WORK_HOME=$(CURDIR)/build/$(1) RESULTS_DIR=$(CURDIR)/build/$(1)/results \
-	LOG_DIR=$(CURDIR)/build/$(1)/logs REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
-	OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
-	-o $(CURDIR)/build/$(1)/results/1_2_yosys.v -o $(CURDIR)/build/$(1)/results/1_2_yosys.sdc $(2)
+	WORK_HOME=$(abspath $(BUILD))/$(1) RESULTS_DIR=$(abspath $(BUILD))/$(1)/results \
+	LOG_DIR=$(abspath $(BUILD))/$(1)/logs REPORTS_DIR=$(abspath $(BUILD))/$(1)/reports \
+	OBJECTS_DIR=$(abspath $(BUILD))/$(1)/objects \
+	-o $(abspath $(BUILD))/$(1)/results/1_2_yosys.v -o $(abspath $(BUILD))/$(1)/results/1_2_yosys.sdc $(2)
 endef
 
 # NETLIST INTO THE FLOW
@@ -55,7 +55,7 @@ $(PORT_ABSTRACT)/channel_port.sdc: $(call flow_results,channel_port)/3_place.odb
 	grep -v '^set_driving_cell' $(call flow_results,channel_port)/3_place.sdc > $@
 
 $(PORT_ABSTRACT)/channel_port_%.lib: $(PORT_ABSTRACT)/channel_port.sdc flow/scripts/port_abstract.tcl
-	$(call flow_make,channel_port,CORNERS=$* ABSTRACT_DIR=$(CURDIR)/$(PORT_ABSTRACT) \
+	$(call flow_make,channel_port,CORNERS=$* ABSTRACT_DIR=$(abspath $(PORT_ABSTRACT)) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/port_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run)
 
 $(PORT_ABSTRACT)/channel_port.lef: $(PORT_ABSTRACT)/channel_port_slow.lib
@@ -81,17 +81,17 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(wildcard $(PORT_ABSTRACT)/channel_port.lef)
 
 # ImageMagick reduces the picture to 16 colours, which keeps it under 200 KB for runs/.
-build/%/reports/placed.png: build/%/results/3_place.odb flow/scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=build/$*/results/3_place.def \
-		IMAGE_FILE=$(CURDIR)/build/$*/reports/placed_full.png \
+$(BUILD)/%/reports/placed.png: $(BUILD)/%/results/3_place.odb flow/scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(BUILD)/$*/results/3_place.def \
+		IMAGE_FILE=$(abspath $(BUILD))/$*/reports/placed_full.png \
 		openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
-	convert build/$*/reports/placed_full.png -colors 16 $@
+	convert $(BUILD)/$*/reports/placed_full.png -colors 16 $@
 
 .PHONY: images check-floorplan
-images: $(foreach level,$(FLOW_LEVELS),build/$(level)/reports/placed.png)
+images: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/reports/placed.png)
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 
 check-floorplan-%:
-	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=build/$*/results/3_place.def CONFIG_FILE=flow/$*/config.mk \
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(BUILD)/$*/results/3_place.def CONFIG_FILE=flow/$*/config.mk \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -2,10 +2,11 @@ include = "signoff/channel_port.limits.toml"
 design = "designs/channel_port.json"
 
 [vars]
-layout = "build/channel_port/results"
+build = "build"
+layout = "$build/channel_port/results"
 
 [files]
-synth = "build/channel_port/synth/synth.v"
+synth = "$build/channel_port/synth/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 

@@ -3,11 +3,12 @@ design = "designs/honolulu_tme.json"
 patience = 3
 
 [vars]
-layout = "build/honolulu_tme/results"
-port = "build/channel_port"
+build = "build"
+layout = "$build/honolulu_tme/results"
+port = "$build/channel_port"
 
 [files]
-synth = "build/honolulu_tme/synth/synth.v"
+synth = "$build/honolulu_tme/synth/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
