@@ -63,7 +63,7 @@ endef
 # SIGN-OFF
 # $(1) configuration, $(2) output folder, $(3) further words
 define run_signoff
-$(SIGNOFF) run $(1) -j $(THREADS) --out $(2) $(3)
+$(SIGNOFF) run $(1) -D build=$(BUILD) -j $(THREADS) --out $(2) $(3)
 endef
 
 # NETLIST OF A PLACED DATABASE
