@@ -39,20 +39,32 @@ $(call flow_results,$(1))/1_synth.odb: $(SYNTH_NETLIST_$(1)) $(FLOW_SDC_$(1))
 
 $(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/1_synth.odb flow-stages
 	$(call flow_make,$(1),place)
+
+$(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_place.odb flow-stages
+	$(call flow_make,$(1),cts)
+
+$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/4_cts.odb flow-stages
+	$(call flow_make,$(1),route)
+
+$(call flow_results,$(1))/6_final.def: $(call flow_results,$(1))/5_route.odb flow-stages
+	$(call flow_make,$(1),finish)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 # PORT
-.PHONY: place-port abstract-port
+.PHONY: place-port cts-port route-port final-port abstract-port
 place-port: $(call flow_results,channel_port)/3_place.odb
+cts-port: $(call flow_results,channel_port)/4_cts.odb
+route-port: $(call flow_results,channel_port)/5_route.odb
+final-port: $(call flow_results,channel_port)/6_final.def
 
-# One LEF, and one Liberty file for each of the slow, typical and fast corners, each written in a session
-# with that corner alone, from the SDC without set_driving_cell.
+# One LEF, and one Liberty file for each of the slow, typical and fast corners, each written from the
+# routed port in a session with that corner alone, from the SDC without set_driving_cell.
 abstract-port: $(PORT_ABSTRACT_FILES)
 
-$(PORT_ABSTRACT)/channel_port.sdc: $(call flow_results,channel_port)/3_place.odb
+$(PORT_ABSTRACT)/channel_port.sdc: $(call flow_results,channel_port)/6_final.def $(FLOW_SDC_channel_port)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(call flow_results,channel_port)/3_place.sdc > $@
+	grep -v '^set_driving_cell' $(FLOW_SDC_channel_port) > $@
 
 $(PORT_ABSTRACT)/channel_port_%.lib: $(PORT_ABSTRACT)/channel_port.sdc flow/scripts/port_abstract.tcl
 	$(call flow_make,channel_port,CORNERS=$* ABSTRACT_DIR=$(abspath $(PORT_ABSTRACT)) \
@@ -61,8 +73,17 @@ $(PORT_ABSTRACT)/channel_port_%.lib: $(PORT_ABSTRACT)/channel_port.sdc flow/scri
 $(PORT_ABSTRACT)/channel_port.lef: $(PORT_ABSTRACT)/channel_port_slow.lib
 
 # TOP
-.PHONY: place-top
+# The clock tree, routing and final stages use the rules of both levels above. Global routing is a
+# target of its own, since overflow and timing are judged there before detailed routing.
+.PHONY: place-top cts-top grt-top route-top final-top
 place-top: $(call flow_results,honolulu_tme)/3_place.odb
+cts-top: $(call flow_results,honolulu_tme)/4_cts.odb
+grt-top: $(call flow_results,honolulu_tme)/5_1_grt.odb
+route-top: $(call flow_results,honolulu_tme)/5_route.odb
+final-top: $(call flow_results,honolulu_tme)/6_final.def
+
+$(call flow_results,honolulu_tme)/5_1_grt.odb: $(call flow_results,honolulu_tme)/4_cts.odb flow-stages
+	$(call flow_make,honolulu_tme,grt)
 
 $(call flow_results,honolulu_tme)/1_synth.odb: $(PORT_ABSTRACT_FILES) $(SRAM_LIBERTY_FILES)
 
@@ -81,14 +102,22 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(wildcard $(PORT_ABSTRACT)/channel_port.lef)
 
 # ImageMagick reduces the picture to 16 colours, which keeps it under 200 KB for runs/.
-$(BUILD)/%/reports/placed.png: $(BUILD)/%/results/3_place.odb flow/scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(BUILD)/$*/results/3_place.def \
-		IMAGE_FILE=$(abspath $(BUILD))/$*/reports/placed_full.png \
-		openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
-	convert $(BUILD)/$*/reports/placed_full.png -colors 16 $@
+# $(1) level, $(2) DEF, $(3) picture
+define layout_image
+QT_QPA_PLATFORM=offscreen LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$(2) IMAGE_FILE=$(abspath $(3:.png=_full.png)) \
+	openroad -no_init -no_splash -exit flow/scripts/layout_image.tcl
+convert $(3:.png=_full.png) -colors 16 $(3)
+endef
 
-.PHONY: images check-floorplan
+$(BUILD)/%/reports/placed.png: $(BUILD)/%/results/3_place.odb flow/scripts/layout_image.tcl
+	$(call layout_image,$*,$(BUILD)/$*/results/3_place.def,$@)
+
+$(BUILD)/%/reports/final.png: $(BUILD)/%/results/6_final.def flow/scripts/layout_image.tcl
+	$(call layout_image,$*,$(BUILD)/$*/results/6_final.def,$@)
+
+.PHONY: images final-images check-floorplan
 images: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/reports/placed.png)
+final-images: $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/reports/final.png)
 
 check-floorplan: $(foreach level,$(FLOW_LEVELS),check-floorplan-$(level))
 

@@ -61,6 +61,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk_core and clk_ch trees"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -100,6 +105,6 @@ reason = "FIFO words are read only behind the synchronized write pointer, so the
 
 [[crossing]]
 scheme = "other"
-from = ["core_*", "ch_*"]
+from = ["core_*"]
 modes = ["shift"]
 reason = "functional inputs are cut in shift, where scan_en holds every scan flop on SI"

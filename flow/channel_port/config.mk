@@ -27,10 +27,24 @@ export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/scan_swap.tcl
 export PDN_TCL = $(PROJECT_FLOW)/scripts/port_pdn.tcl
 
 # PLACEMENT
-# Every port is registered beside its pin, so port buffers would only add delay and area.
+# Registered ports need no buffer, so the flow's port buffering is off and only the inputs that meet
+# logic are buffered, by the hook ahead of global placement.
 export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/port_buffers.tcl
 export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/placed_reports.tcl
+
+# CLOCK TREE
+# The tree is timed with the committed constraints, read again in the hook once it is built, and the
+# clock wires are estimated on M5, where they will run.
+export FUNC_SDC = $(PROJECT_FLOW)/../constraints/channel_port.func.sdc
+export SHIFT_SDC = $(PROJECT_FLOW)/../constraints/channel_port.shift.sdc
+export PRE_CTS_TCL = $(PROJECT_FLOW)/scripts/tree_estimate.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW)/scripts/tree_repair.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -40,4 +54,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # STAGE DEPENDENCIES
 # The flow's own rules do not list these hooks, so a change to them would not rerun their stage.
 $(RESULTS_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FUNC_SDC) $(SHIFT_SDC)

@@ -5,14 +5,17 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
 
-# PLACED PORT
-read_db $::env(RESULTS_DIR)/3_place.odb
+# ROUTED PORT
+# The constraints are the functional ones without the input driver, because the driver's delay would go
+# into every arc of the view, where the top adds its own.
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_DIR)/channel_port.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW
-# Clocks are ideal until the port has its tree, and no source latency goes into the arcs.
+# The arcs start at the clock pins, so no source latency goes into them.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $corner $::env(ABSTRACT_DIR)/channel_port_$corner.lib
 
