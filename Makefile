@@ -157,7 +157,31 @@ check-floorplan-bad:
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/checks/check_floorplan_bad.log 2>&1
 	grep -q "missed" $(BUILD)/checks/check_floorplan_bad.log
 
+# SHIFT-MODE CUTS
+# The shift constraints cut the functional D pins of scan flops. The proof shows on a level's final netlist
+# that every scan flop takes SI alone in shift, and must fail on a copy with one SE pin tied low.
+# $(1) level, $(2) netlist, $(3) log
+define prove_shift_cuts
+mkdir -p $(dir $(3)) && LIB_FILES="$(PLACED_LIBS)" NETLIST=$(2) DESIGN=$(1) SHIFT_SDC=constraints/$(1).shift.sdc \
+	$(ROUTER) -no_init -no_splash -exit scripts/proofs/shift_selects_scan.tcl > $(3) 2>&1 && \
+	grep -q "^SHIFT CUT PROOF PASSED" $(3)
+endef
+
+.PHONY: prove-shift-cuts prove-shift-cuts-top prove-shift-cuts-bad
+prove-shift-cuts-top: $(BUILD)/honolulu_tme/results/6_final.def
+	$(call prove_shift_cuts,honolulu_tme,$(BUILD)/honolulu_tme/results/6_final.v,$(BUILD)/proofs/shift_honolulu_tme.log)
+
+prove-shift-cuts: $(BUILD)/channel_port/results/6_final.def
+	$(call prove_shift_cuts,channel_port,$(BUILD)/channel_port/results/6_final.v,$(BUILD)/proofs/shift_channel_port.log)
+
+prove-shift-cuts-bad: $(BUILD)/channel_port/results/6_final.def
+	mkdir -p $(BUILD)/proofs
+	python3 tests/cases/shift_proof_bad/tie_enable_low.py $(BUILD)/channel_port/results/6_final.v $(BUILD)/proofs/shift_bad.v
+	! ( $(call prove_shift_cuts,channel_port,$(BUILD)/proofs/shift_bad.v,$(BUILD)/proofs/shift_bad.log) )
+	grep -q "^FAIL .*/SE is 0 in shift" $(BUILD)/proofs/shift_bad.log
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: bench mutants synth place-port abstract-port check-placed-port check-placed-bad \
-	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed
+	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
+	prove-shift-cuts-bad

@@ -79,6 +79,8 @@ set channel_tree [tree_registers u_channel_clock_mux.u_mux]
 
 # FUNCTIONAL PATHS BETWEEN TREES
 # scan_en holds SI selected at every scan flop, so a D pin captures nothing here. Timed, the paths from
-# the other tree would only be hold paths across the skew between the two trees.
+# the other tree would only be hold paths across the skew between the two trees. That every scan flop
+# takes SI alone in this mode is proved on the final netlist by scripts/proofs/shift_selects_scan.tcl
+# (make prove-shift-cuts).
 set_false_path -from $channel_tree -to [data_pins $core_tree] ;# scan_en holds SI selected, D captures nothing
 set_false_path -from $core_tree -to [data_pins $channel_tree] ;# scan_en holds SI selected, D captures nothing

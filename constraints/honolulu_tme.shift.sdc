@@ -89,7 +89,9 @@ set apb_tree [tree_registers u_apb_clock_mux.u_mux]
 
 # FUNCTIONAL PATHS BETWEEN TREES
 # scan_en holds SI selected at every scan flop, so a D pin captures nothing here. Timed, the paths from
-# another tree would only be hold paths across the skew between the trees.
+# another tree would only be hold paths across the skew between the trees. That every scan flop takes SI
+# alone in this mode is proved on each level's final netlist by scripts/proofs/shift_selects_scan.tcl
+# (make prove-shift-cuts and prove-shift-cuts-top).
 set_false_path -from $apb_tree -to [data_pins $core_tree] ;# scan_en holds SI selected, D captures nothing
 set_false_path -from $core_tree -to [data_pins $apb_tree] ;# scan_en holds SI selected, D captures nothing
 
