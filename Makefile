@@ -160,16 +160,16 @@ check-floorplan-bad:
 # SHIFT-MODE CUTS
 # The shift constraints cut the functional D pins of scan flops. The proof shows on a level's final netlist
 # that every scan flop takes SI alone in shift, and must fail on a copy with one SE pin tied low.
-# $(1) level, $(2) netlist, $(3) log
+# $(1) level, $(2) netlist, $(3) log, $(4) macro libraries
 define prove_shift_cuts
-mkdir -p $(dir $(3)) && LIB_FILES="$(PLACED_LIBS)" NETLIST=$(2) DESIGN=$(1) SHIFT_SDC=constraints/$(1).shift.sdc \
+mkdir -p $(dir $(3)) && LIB_FILES="$(PLACED_LIBS) $(4)" NETLIST=$(2) DESIGN=$(1) SHIFT_SDC=constraints/$(1).shift.sdc \
 	$(ROUTER) -no_init -no_splash -exit scripts/proofs/shift_selects_scan.tcl > $(3) 2>&1 && \
 	grep -q "^SHIFT CUT PROOF PASSED" $(3)
 endef
 
 .PHONY: prove-shift-cuts prove-shift-cuts-top prove-shift-cuts-bad
 prove-shift-cuts-top: $(BUILD)/honolulu_tme/results/6_final.def
-	$(call prove_shift_cuts,honolulu_tme,$(BUILD)/honolulu_tme/results/6_final.v,$(BUILD)/proofs/shift_honolulu_tme.log)
+	$(call prove_shift_cuts,honolulu_tme,$(BUILD)/honolulu_tme/results/6_final.v,$(BUILD)/proofs/shift_honolulu_tme.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib)
 
 prove-shift-cuts: $(BUILD)/channel_port/results/6_final.def
 	$(call prove_shift_cuts,channel_port,$(BUILD)/channel_port/results/6_final.v,$(BUILD)/proofs/shift_channel_port.log)
