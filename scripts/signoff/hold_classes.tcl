@@ -1,0 +1,126 @@
+# PATH CLASSES
+# scan: into a scan input or a lockup latch. macro: from or into an SRAM. boundary: from or into a port
+# of the level or a pin of a hardened port. A path in several classes counts in each for slack, and a
+# hold buffer counts once, in the first class of that order.
+
+proc sink_class {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[[$iterm getMTerm] getName] eq "SI" || [string match DLLx* [$master getName]]} {
+    return scan
+  }
+  if {[$master isBlock]} {
+    return [expr {[$master getName] eq "channel_port" ? "boundary" : "macro"}]
+  }
+  return other
+}
+
+proc driver_class {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return [expr {[$master getName] eq "channel_port" ? "boundary" : "macro"}]
+  }
+  return other
+}
+
+# Follows the chain of hold buffers that holds inst to the cells on either side of it.
+proc buffer_class {inst pattern} {
+  set found {}
+  set seen [dict create [$inst getName] 1]
+  set forward [list $inst]
+  while {[llength $forward]} {
+    set current [lindex $forward 0]
+    set forward [lrange $forward 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} {
+        lappend found boundary
+      }
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        set next [$sink getInst]
+        if {[string match $pattern [$next getName]]} {
+          if {![dict exists $seen [$next getName]]} {
+            dict set seen [$next getName] 1
+            lappend forward $next
+          }
+        } else {
+          lappend found [sink_class $sink]
+        }
+      }
+    }
+  }
+  set current $inst
+  while {1} {
+    set input [lindex [lmap iterm [$current getITerms] {
+      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+    }] 0]
+    if {$input eq ""} {
+      break
+    }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} {
+      lappend found boundary
+    }
+    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set previous [$driver getInst]
+    if {[string match $pattern [$previous getName]] && ![dict exists $seen [$previous getName]]} {
+      dict set seen [$previous getName] 1
+      set current $previous
+    } else {
+      lappend found [driver_class $driver]
+      break
+    }
+  }
+  foreach class {scan macro boundary} {
+    if {$class in $found} {
+      return $class
+    }
+  }
+  return other
+}
+
+# Start and end pins of each class, for the timer
+proc class_pins {} {
+  set scan {}
+  foreach pin [all_registers -data_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] eq "SI" || [string match DLLx* [get_property $cell ref_name]]} {
+      lappend scan $pin
+    }
+  }
+  set macro_from {}
+  set macro_to {}
+  set block_from {}
+  set block_to {}
+  foreach cell [get_cells *] {
+    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+      continue
+    }
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[get_property $cell ref_name] eq "channel_port"} {
+      lappend block_from {*}$outputs
+      lappend block_to {*}$inputs
+    } else {
+      lappend macro_from {*}$outputs
+      lappend macro_to {*}$inputs
+    }
+  }
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
+  set inputs [lmap port [all_inputs] { expr {[get_full_name $port] in $clock_sources ? [continue] : $port} }]
+  dict create scan [list {} $scan] macro [list $macro_from $macro_to] \
+    boundary [list [concat $inputs $block_from] [concat [all_outputs] $block_to]]
+}
