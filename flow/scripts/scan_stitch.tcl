@@ -1,8 +1,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Trees are named by their root mux, and a clock net by the root above it. A partition's chains hang on
-# its own scan_clk pin, which is the root of its trees in shift.
+# Root mux above a clock net, through buffers and clock gates
 proc clock_root { net roots } {
   while { $net != "NULL" } {
     set driver [$net getFirstOutput]
@@ -214,11 +213,12 @@ if { $partitions_per_chain == 0 } {
 }
 
 # STITCHING
-# A chain runs from scan_in[k] through its partition chains and its region to scan_out[k]. In the region
-# the clk_core flops come first and last and the flops of other trees between them, so the chain begins and
-# ends on clk_core flops and crosses between trees only through lockups. SDFH has QN only, so every flop inverts the shifted bit. A lockup is a low-transparent latch on the clock
-# of the element that launches into it: it closes on the edge that launches new data and passes that data
-# half a cycle later. Synchronizer flops sit inside instances named *_sync, and a chain ends on none of them.
+# A chain runs from scan_in[k] through its partition chains and its region to scan_out[k]. In the region the
+# clk_core flops come first and last, with the flops of other trees between them, so the chain begins and
+# ends on clk_core flops. A lockup is a low-transparent latch on the clock of the element that launches into
+# it: it closes on the edge that launches new data and passes that data half a cycle later. Behind a
+# partition that clock is the partition's scan_clk pin, the root of its trees in shift. Synchronizer flops
+# sit in instances named *_sync, and no chain ends on one.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 
 # New cells take the supply nets of the scan flops, since the grid's connections were made before them
@@ -259,7 +259,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set home_flops [concat [lreplace $home_flops $last_index $last_index] [list $last]]
   set half [expr { [llength $home_flops] / 2 }]
 
-  # Elements: {kind tree object ...}, where a partition chain carries its instance and chain index
+  # Elements {kind tree object x y}, where a partition chain holds its chain index in x
   set elements {}
   for {set p 0} {$p < $partitions_per_chain} {incr p} {
     lassign [lindex $partition_chains [expr { $k * $partitions_per_chain + $p }]] inst pin_index
