@@ -72,8 +72,9 @@ foreach {check_name delay} {setup max hold min} {
   }
   set worst [lindex $paths 0]
   set slack [get_property $worst slack]
+  set startpoint [get_full_name [get_property $worst startpoint]]
   set endpoint [get_full_name [get_property $worst endpoint]]
-  check [expr {$slack >= 0}] "$mode $corner worst $check_name slack [ps $slack] ps at $endpoint (at least 0)"
+  check [expr {$slack >= 0}] "$mode $corner worst $check_name slack [ps $slack] ps, $startpoint to $endpoint (at least 0)"
 }
 
 set handle [open $results/timing.txt.part w]

@@ -258,6 +258,12 @@ module top_bench;
   int core_cycle = 0;
   bit checking = 1'b0;
 
+  // Each output is checked from the release of the reset of its own domain: the channel outputs of port N
+  // from rst_chN_n, host_req_ready from rst_core_n and the APB outputs from apb_presetn.
+  logic [CONTROLS-1:0] released;
+
+  assign released = {rst_ch_n, rst_ch_n, rst_ch_n, rst_core_n, apb_presetn, apb_presetn, 1'b0};
+
   // Flops start unknown in four states, so the outputs that registers drive are unknown before the
   // first edge; none would be if the run started from zeros.
   initial begin
@@ -273,10 +279,9 @@ module top_bench;
     core_cycle <= core_cycle + 1;
     if (checking) begin
       for (int i = 1; i < CONTROLS; i++) begin
-        if ($isunknown(controls[i])) begin
+        if (released[i] === 1'b1 && $isunknown(controls[i])) begin
           if (unknown_samples < 20) begin
-            $display("MISS %s is unknown at %0.3f ns, %0.1f ns after the last reset release",
-                     control_names[i], $realtime, $realtime - released_at);
+            $display("MISS %s is unknown at %0.3f ns, after the release of its reset", control_names[i], $realtime);
           end
           unknown_samples++;
         end
@@ -372,8 +377,8 @@ module top_bench;
     if (!$value$plusargs("test=%s", test)) begin
       test = "control";
     end
-    wait (apb_presetn === 1'b1);
     checking = (test == "control");
+    wait (apb_presetn === 1'b1);
     wait_ready();
     if (host_req_ready !== 1'b1) begin
       $display("MISS host_req_ready never rose after reset");
@@ -397,7 +402,7 @@ module top_bench;
         end
       join
       repeat (2500) @(posedge clk_core);
-      $display("checked %0d control outputs at every core edge for %0d cycles after the last reset release",
+      $display("checked %0d control outputs at every core edge from the release of their resets, %0d cycles after the last",
                CONTROLS - 1, core_cycle - int'(released_at / CORE_PERIOD));
       for (int i = CONTROLS - 1; i > 0; i--) begin
         $display("  control output %s", control_names[i]);
