@@ -98,11 +98,12 @@ set_max_delay 941 -ignore_clock_latency -from $core_launched -to [get_clocks pcl
 set_false_path -hold -from $core_launched -to [get_clocks pclk] ;# synchronized toggle, held words
 
 # SCAN CHAINS
-# Where a chain passes between the core and APB trees it goes through a lockup latch, and the latch and the
-# scan input beyond it form a crossing that scan_en never selects in this mode. Only the hold check at that
-# scan input is timed with scan_en at 0, so only hold is cut. The latches come with the chains, after
+# Where a chain passes between the core and APB trees it goes through a lockup latch, which the launching
+# tree clocks, and the latch and the scan input beyond it form a crossing that scan_en never selects in
+# this mode. The path is bounded like the other crossings. The latches come with the chains, after
 # placement, so the section acts only once they are there.
-set lockup_outputs [get_pins -quiet -filter "direction == output" -of_objects [get_cells -quiet -filter "ref_name =~ DLLx*" *]]
-if {[llength $lockup_outputs]} {
-    set_false_path -hold -through $lockup_outputs ;# chain crossing between the trees, never selected with scan_en at 0
+set lockups [get_cells -quiet -filter "ref_name =~ DLLx*" *]
+if {[llength $lockups]} {
+    set_max_delay 941 -ignore_clock_latency -from $lockups -to [get_clocks {clk_core pclk}]
+    set_false_path -hold -from $lockups ;# chain crossing between the trees, never selected with scan_en at 0
 }

@@ -27,26 +27,30 @@ export POST_FLOORPLAN_TCL = $(PROJECT_FLOW)/scripts/scan_swap.tcl
 export PDN_TCL = $(PROJECT_FLOW)/scripts/port_pdn.tcl
 
 # PLACEMENT
-# Registered ports need no buffer, so the flow's port buffering is off and only the inputs that meet
-# logic are buffered, by the hook ahead of global placement.
+# Registered ports need no buffer, so the flow's port buffering is off and only the ports that meet
+# logic are buffered, by the hook ahead of placement repair, once the chains are stitched.
 export DONT_BUFFER_PORTS = 1
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/port_buffers.tcl
+export PRE_RESIZE_TCL = $(PROJECT_FLOW)/scripts/port_buffers.tcl
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/placed_reports.tcl
 
 # CLOCK TREE
 # The tree is timed with the committed constraints, read again in the hook once it is built, and the
-# clock wires are estimated on M5, where they will run.
+# clock wires are estimated on M5, where they will run. The root muxes are not copied, because the shift
+# constraints find each tree by its mux, and copies would load the clock pins past the slew limit.
 export FUNC_SDC = $(PROJECT_FLOW)/../constraints/channel_port.func.sdc
 export SHIFT_SDC = $(PROJECT_FLOW)/../constraints/channel_port.shift.sdc
 export PRE_CTS_TCL = $(PROJECT_FLOW)/scripts/tree_estimate.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW)/scripts/tree_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
+# Repair after global routing sees the shift mode as well, in scenes of its own.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/shift_scenes.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
@@ -55,6 +59,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # The flow's own rules do not list these hooks, so a change to them would not rerun their stage.
 $(RESULTS_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FUNC_SDC) $(SHIFT_SDC)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_FLOW)/scripts/shift_scenes.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -1,15 +1,22 @@
-# INPUT BUFFERS
-# An input that meets logic other than a register gets one buffer beside its pin, so that its load and
-# delay don't depend on the logic behind it. Registered inputs stay unbuffered, since their flop is
-# placed beside the pin. Clocks and the scan enable have trees of their own. Timing repair would take
-# the buffers out again as needless, so they are kept by dont_touch.
+# PORT BUFFERS
+# A port whose net meets logic other than one register gets a buffer beside its pin, so that its load
+# and delay don't depend on the logic behind it. Registered ports stay unbuffered, since their flop is
+# placed beside the pin. The mission clocks and the scan enable have trees of their own, while scan_clk
+# meets both root muxes and is buffered like any input. The hook runs after the chains are stitched,
+# because a chain's end shares its flop's output with the logic. Timing repair would take the buffers
+# out again as needless, so they are kept by dont_touch.
 set block [ord::get_db_block]
-set buffer_master BUFx4_ASAP7_75t_R
-set skipped {clk_core clk_ch scan_clk scan_en}
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set skipped {clk_core clk_ch scan_en}
 
 proc is_register_pin { iterm } {
   set master [[$iterm getInst] getMaster]
   return [expr { [$master isSequential] && [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI} }]
+}
+
+proc pin_location { bterm } {
+  set box [$bterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
 set buffered 0
@@ -18,20 +25,52 @@ foreach bterm [$block getBTerms] {
   if { $net == "NULL" || [$bterm getName] in $skipped || [$net getSigType] in {POWER GROUND CLOCK} } {
     continue
   }
-  if { [$bterm getIoType] != "INPUT" } {
-    continue
-  }
-  set meets_logic 0
+  set loads {}
+  set driver "NULL"
   foreach iterm [$net getITerms] {
-    if { ![is_register_pin $iterm] } {
-      set meets_logic 1
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
     }
   }
-  if { $meets_logic } {
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_master \
-      -buffer_name port_buffer -net_name port_net]
-    $buffer setDoNotTouch 1
-    incr buffered
+
+  # INPUTS
+  if { [$bterm getIoType] == "INPUT" } {
+    set meets_logic 0
+    foreach iterm $loads {
+      if { ![is_register_pin $iterm] } {
+        set meets_logic 1
+      }
+    }
+    if { $meets_logic } {
+      set buffer [insert_buffer -net [$net getName] -buffer_cell [$buffer_master getName] \
+        -buffer_name port_buffer -net_name port_net]
+      $buffer setDoNotTouch 1
+      incr buffered
+    }
+    continue
   }
+
+  # OUTPUTS
+  # An output driven by a buffer or an inverter, or by a cell that serves the pin alone, needs no buffer.
+  # Where a register also feeds logic from the pin's net, as at a chain's end, the buffer takes the pin's
+  # net over and the logic keeps the old one.
+  if { $driver == "NULL" || [llength $loads] == 0
+       || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[string map {[ _ ] {}} $name]"]
+  set pin_net [odb::dbNet_create $block "port_net_[string map {[ _ ] {}} $name]"]
+  $bterm disconnect
+  $bterm connect $pin_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pin_net
+  $buffer setLocation {*}[pin_location $bterm]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr buffered
 }
-puts "Input buffers inserted: $buffered"
+global_connect
+puts "Port buffers inserted: $buffered"
