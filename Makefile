@@ -119,11 +119,25 @@ endif
 
 # SIGN-OFF
 # The port runs first, since the top's check of its levels reads the port's report. The routed
-# databases come from the flow's final stage.
+# databases come from the flow's final stage. The project's own checks, the scan shift simulations and
+# the shift-cut proofs follow, each with its bad case, and every step runs even when one before it fails.
+ifneq ($(wildcard scripts/signoff/checks.mk),)
+include scripts/signoff/checks.mk
+endif
+ifneq ($(wildcard tests/scan/scan.mk),)
+include tests/scan/scan.mk
+endif
+
+SIGNOFF_STEPS := own-checks own-checks-bad scan-sim-port scan-sim-top scan-sim-bad prove-shift-cuts \
+	prove-shift-cuts-top prove-shift-cuts-bad
+
 .PHONY: signoff
-signoff: $(BUILD)/channel_port/results/6_final.def $(BUILD)/honolulu_tme/results/6_final.def
-	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/channel_port)
-	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme)
+signoff: $(BUILD)/channel_port/results/6_final.def $(PORT_ABSTRACT_FILES) $(BUILD)/honolulu_tme/results/6_final.def
+	failed=""; \
+	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/channel_port) || failed="$$failed channel_port"; \
+	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme) || failed="$$failed honolulu_tme"; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "ALL SIGN-OFF STEPS PASSED"
 
 # PLACED DESIGN GATE
 # The placed port must have every endpoint constrained, every SDC name matched, every macro legal and
