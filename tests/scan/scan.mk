@@ -1,12 +1,16 @@
 # SCAN SHIFT SIMULATION
-# Each level's netlist shifts a pattern through every chain in the order that the layout wrote. The
-# placed netlists stand in until the routed ones exist.
+# Each level's routed netlist shifts a pattern through every chain in the order that the layout wrote.
+# A placed netlist can stand in, given as SCAN_PORT_NETLIST or SCAN_TOP_NETLIST, since the order is
+# written at placement.
 SCAN_BUILD := $(BUILD)/scan
-SCAN_PORT_NETLIST ?= $(BUILD)/channel_port/placed/channel_port.v
-SCAN_TOP_NETLIST ?= $(BUILD)/honolulu_tme/placed/honolulu_tme.v
+SCAN_PORT_NETLIST ?= $(BUILD)/channel_port/results/6_final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/honolulu_tme/results/6_final.v
 SCAN_PORT_CHAINS ?= $(BUILD)/channel_port/results/scan_chains.txt
 SCAN_TOP_CHAINS ?= $(BUILD)/honolulu_tme/results/scan_chains.txt
 SCAN_BENCH := tests/scan/scan_shift.sv
+
+# The flow's last stage writes the netlist beside the DEF.
+$(BUILD)/%/results/6_final.v: $(BUILD)/%/results/6_final.def ;
 
 $(BUILD)/honolulu_tme/placed/honolulu_tme.v: $(BUILD)/honolulu_tme/results/3_place.odb
 	$(call write_placed_netlist,$<,$@)
