@@ -344,6 +344,14 @@ insertion to every core flop in the hierarchy and 100 ps of skew. SRAM clock pin
 tree. Each ``clk_chN`` enters at its port's channel edge and goes through a scan mux inside the port to a
 local tree (350 ps, 80 ps). ``pclk`` serves the register block.
 
+The 600 ps and 350 ps are upper bounds on insertion, and the skews are upper bounds on the spread of
+arrivals at the flops of one clock, both at SS and FF. Inside the port both trees run on M4 and M5
+(``MIN_CLK_ROUTING_LAYER``), where the tree builder gives the upper levels its non-default rule of
+double spacing. Each tree is about 180 ps deep in the port, so the top delivers ``clk_core`` to the
+ports' pins with the insertion that their timing views give, and the rest of the 600 ps stays for the
+top's own tree. The root muxes are never copied by the tree builder, because the shift constraints find
+each tree by its mux.
+
 Resets
 ------
 

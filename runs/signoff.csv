@@ -1,0 +1,16 @@
+name,figure,value
+channel_port,bench_host_accept_per_kcycle,999
+channel_port,bench_swap_cycles,4447
+channel_port,cell_area_um2,2577.09
+channel_port,core_area_um2,4065.84
+channel_port,die_area_um2,4346.01
+channel_port,excepted_endpoints,5587
+channel_port,exceptions,20
+channel_port,hold_slack_ns,0.002592
+channel_port,max_delays_ns,2.191
+channel_port,period_ns,0.941
+channel_port,power_mw,2.90827
+channel_port,setup_slack_ns,0.02232
+channel_port,synth_cells,9250
+channel_port,timed_endpoints,18079
+channel_port,wire_length_um,94925.5
