@@ -75,13 +75,15 @@ $(ROUTER) -no_init -no_splash -exit $(2).tcl
 endef
 
 # EQUIVALENCE OF A PLACED NETLIST
-# As check_equivalence, with the libraries of every flavour that timing repair may use.
-# $(1) top, $(2) check folder, $(3) netlist, $(4) sources, $(5) job file, $(6) libraries
+# As check_equivalence, with the libraries of every flavour that timing repair may use. The scan outputs
+# carry the chains, which the RTL ties low, so they are taken off both sides.
+# $(1) top, $(2) check folder, $(3) netlist, $(4) sources, $(5) job file, $(6) libraries, $(7) scan outputs
 define check_placed_equivalence
 rm -rf $(2)/in && mkdir -p $(2)/in/lib
 cp $(6) $(2)/in/lib/
-cp $(3) $(2)/in/net.v
-$(SYNTHESIS) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(4)
+python3 scripts/strip_outputs.py $(3) $(2)/in/net.v $(7)
+$(SYNTHESIS) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) $(foreach port,$(7),--remove-port $(port)) \
+		-o $(2)/in/ref.v --findings $(2)/in/findings.txt $(4)
 cd $$(realpath $(2)) && $(EQUIVALENCE) --config $(CURDIR)/$(5) 2>&1 | tee check.log
 endef
 
@@ -95,4 +97,11 @@ for run in $(3); do \
 	tail -n 1 $(4)/$${run#+test=}.log | grep -qx "BENCH PASS" || exit 1; \
 	echo "$$run: BENCH PASS"; \
 done
+endef
+
+# GATE-LEVEL SIMULATION
+# Four states, without the cells' timing.
+# $(1) file list, $(2) bench top, $(3) plusargs, $(4) log, $(5) time limit in seconds
+define simulate_netlist
+timeout $(5) $(SIMULATOR) sim -nospecify --threads 2 -f $(1) --top $(2) $(3) > $(4) 2>&1
 endef
