@@ -38,8 +38,8 @@ PORT_EQUIVALENCE ?= $(BUILD)/channel_port/equivalence
 equiv-port: $(PORT_SYNTH)/synth.v
 	$(call check_equivalence,channel_port,$(PORT_EQUIVALENCE),$(PORT_SYNTH)/synth.v,$(PORT_SYNTH)/stages,$(PORT_RTL),$(PORT_EQUIVALENCE_JOB),$(PORT_PARAMETERS))
 
-# The last netlist of the port's flow in CI is the placed one, with its scan flops, compared in functional
-# mode (scan_en and test_mode held at 0).
+# The last netlist of the port's flow in CI is the placed one, with its stitched chains, compared in
+# functional mode (scan_en and test_mode held at 0) without the scan outputs.
 PORT_PLACED_NETLIST := $(BUILD)/channel_port/placed/channel_port.v
 
 .PHONY: equiv-port-placed
@@ -47,7 +47,7 @@ $(PORT_PLACED_NETLIST): $(BUILD)/channel_port/results/3_place.odb
 	$(call write_placed_netlist,$(BUILD)/channel_port/results/3_place.odb,$@)
 
 equiv-port-placed: $(PORT_PLACED_NETLIST)
-	$(call check_placed_equivalence,channel_port,$(BUILD)/channel_port/equivalence-placed,$(PORT_PLACED_NETLIST),$(PORT_RTL),$(PORT_PLACED_EQUIVALENCE_JOB),$(PLACED_LIBS))
+	$(call check_placed_equivalence,channel_port,$(BUILD)/channel_port/equivalence-placed,$(PORT_PLACED_NETLIST),$(PORT_RTL),$(PORT_PLACED_EQUIVALENCE_JOB),$(PLACED_LIBS),scan_out)
 
 # TESTBENCH
 .PHONY: bench
