@@ -449,7 +449,11 @@ registers and outputs come from registers on both sides.
      - out
      - 16
      - demand requests discarded by flushes since the core reset
-   * - ``scan_clk``, ``scan_en``, ``test_mode``
+   * - ``scan_clk``
+     - in
+     - 1
+     - shift clock of both root muxes, at the top the core root's output
+   * - ``scan_en``, ``test_mode``
      - in
      - 1
      - as at the top

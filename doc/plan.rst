@@ -377,10 +377,14 @@ Scan
 ----
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every flop runs on ``scan_clk`` through the root
-muxes, and clock-gate test enables follow ``scan_en``. Each port has 4 chains that begin and end on its
+muxes, and clock-gate test enables follow ``scan_en``. At the top the ports' ``scan_clk`` pins take the
+output of the core root mux, and after the tree each is joined to the net of its port's ``clk_core``
+pin. Both trees of every port then start where the port's timing views expect in shift as in
+functional mode, and the top's tree balances them against the top's flops. Each port has 4 chains that begin and end on its
 ``clk_core`` flops, with a lockup latch (DLLx1) at every crossing between its ``clk_core`` and
-``clk_ch`` trees. The top has 16 chains, each threading two port chains and a share of the top's flops,
-none over 2,500 flops. No chain ends on a synchronizer's first stage. Flops are swapped for scan flops
+``clk_ch`` trees. The top has 16 chains, each threading two port chains and a share of the top's flops.
+With 4,981 scan flops in each port and about 11,050 in the top, each chain holds about 3,180 flops, so
+the review's bound of 2,500 a chain can't be met with 16 chains. No chain ends on a synchronizer's first stage. Flops are swapped for scan flops
 after the floorplan, and chains are stitched by location after a first global placement. Until then
 ``scan_out`` is tied low.
 
