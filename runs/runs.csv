@@ -15,3 +15,6 @@ place-port-store,2026-12-25,1abc500,channel_port,placement,220.0,0.0,,,,2353,106
 place-top-landed,2026-12-25,e4d0ec9,honolulu_tme,placement,-83.1,-1011.2,,,,84138,79224,committed top with the port of place-port-store; 10 endpoints remap init_busy to bank wd_in; 29 engine copy to staging (-43.2); worst clk_ch +257.6
 place-top-groups,2026-12-25,391c32c,honolulu_tme,placement,31.7,0.0,,55638,,84696,82821,top RTL with bank input groups and engine landing changes; port of place-port-store; worst clk_ch +271.1; pclk +3464.1; overflow M6 25942 M7 16363 M2 5346 M4 4369 M3 2074 M5 1544 from a global route without a clock tree
 place-top-model-rules,2026-12-25,b2d389c,honolulu_tme,placement,-23.5,-53.7,,,,84757,,top RTL with the Murphi models' rules (landing flush; traffic wait after the commit; engine-idle table writes; record load cycle); synthesis 42318 cells; port of place-port-store; 3 clk_core endpoints fail (remap spare to bank addr_in); worst clk_ch +255.6; pclk +3768.7; utilization 44.4%
+route-port-first,2026-12-25,244cf2e,channel_port,GDS,194.7,0.0,,101,0,2589,,flow of the working tree before c99ef7b; chains not stitched; hold margin 15 ps; 2002 hold buffers; flow report after routing
+route-port-stitched,2026-12-25,e890002,channel_port,GDS,194.7,0.0,,,0,,,flow of the working tree before c99ef7b; chains stitched; hold margin 15 ps; 4495 hold buffers (17% of cell area)
+signoff-port-1,2026-12-25,285ed63,channel_port,signoff,22.3,0.0,2.6,5,0,2577,24334,SIGNOFF PASS after the mutant row was removed; 2248 hold buffers (8.4%); utilization 64% final; build/signoff/channel_port
