@@ -23,6 +23,7 @@ CHANNEL_MAX_UM := 12
 PORT_SIGNOFF ?= $(BUILD)/signoff/channel_port
 TOP_SIGNOFF ?= $(BUILD)/signoff/honolulu_tme
 PORT_DEF ?= $(BUILD)/channel_port/results/6_final.def
+PORT_PLACED_DEF ?= $(BUILD)/channel_port/results/3_place.def
 TOP_DEF ?= $(BUILD)/honolulu_tme/results/6_final.def
 PORT_NETLIST ?= $(PORT_SIGNOFF)/layout/final.v
 TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
@@ -173,7 +174,9 @@ own-slvt-bad:
 	@$(call check_misses,$(CHECKS_OUT)/bad/slvt_bad/census/slvt.txt)
 
 # PORT UTILIZATION AND CHANNELS
-# The placed floorplan check runs on the final DEFs and gives the figures.
+# The plan sets the port's outline at 58% utilization of its placed cells, so that figure is judged on
+# the placed DEF. The tree, hold buffers and lockups come on top of it, and the channels are read on the
+# top's final DEF.
 # $(1) DEF, $(2) flow settings, $(3) result
 define floorplan_session
 @mkdir -p $(dir $(3)) && echo "floorplan check of $(1)"
@@ -186,7 +189,7 @@ endef
 .PHONY: own-port-floorplan own-port-floorplan-bad
 own-port-floorplan:
 	@rm -rf $(CHECKS_OUT)/floorplan
-	$(call floorplan_session,$(PORT_DEF),flow/channel_port/config.mk,$(CHECKS_OUT)/floorplan/channel_port.txt)
+	$(call floorplan_session,$(PORT_PLACED_DEF),flow/channel_port/config.mk,$(CHECKS_OUT)/floorplan/channel_port.txt)
 	$(call floorplan_session,$(TOP_DEF),flow/honolulu_tme/config.mk,$(CHECKS_OUT)/floorplan/honolulu_tme.txt)
 	@echo "utilization tolerance: the specification gives none, so +-$(PORT_UTILIZATION_TOLERANCE) points are taken"
 	@$(call check_verdict,$(CHECKS_OUT)/floorplan/channel_port.txt $(CHECKS_OUT)/floorplan/honolulu_tme.txt)
