@@ -198,4 +198,4 @@ prove-shift-cuts-bad: $(BUILD)/channel_port/results/6_final.def
 .PHONY: ci
 ci: bench mutants synth place-port abstract-port check-placed-port check-placed-bad \
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
-	prove-shift-cuts-bad
+	prove-shift-cuts-bad scan-sim-port scan-sim-bad
