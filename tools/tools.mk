@@ -105,3 +105,10 @@ endef
 define simulate_netlist
 timeout $(5) $(SIMULATOR) sim -nospecify --threads 2 -f $(1) --top $(2) $(3) > $(4) 2>&1
 endef
+
+# RTL SIMULATION
+# Four states from unknown flop contents, one run.
+# $(1) file list, $(2) bench top, $(3) plusargs, $(4) log, $(5) time limit in seconds
+define simulate_rtl
+timeout $(5) $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps $(3) > $(4) 2>&1
+endef
