@@ -218,7 +218,7 @@ define top_simulation
 $(if $(3),@mkdir -p $(2)/rtl && cp -r rtl/. $(2)/rtl/ && patch -s -d $(2) -p1 < $(3))
 @printf '%s\n' $(if $(3),$(patsubst rtl/%,$(2)/rtl/%,$(TOP_RTL)),$(TOP_RTL)) $(TOP_BENCH_MODELS) scripts/signoff/top_bench.sv > $(2)/files.f
 @echo "simulation +test=$(1), log in $(2)/run.log"
-@timeout 600 $(SIMULATOR) sim -f $(2)/files.f --top top_bench --seed 1 --timescale 1ns/1ps +test=$(1) > $(2)/run.log 2>&1; \
+@$(call simulate_rtl,$(2)/files.f,top_bench,+test=$(1),$(2)/run.log,600); \
 	grep -E '^(ok|MISS) |^ ' $(2)/run.log > $(2)/result.txt; cat $(2)/result.txt
 endef
 
