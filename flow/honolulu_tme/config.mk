@@ -4,6 +4,7 @@ export PLATFORM = asap7
 export PROJECT_FLOW ?= $(CURDIR)/flow
 export PORT_ABSTRACT ?= $(CURDIR)/build/channel_port/abstract
 export SRAM_LIBERTY ?= $(CURDIR)/build/honolulu_tme/liberty
+export PORT_GDS ?= $(PORT_ABSTRACT)/../results/6_final.gds
 
 # LIBRARIES
 # RVT first, as in synthesis; timing repair may take LVT and SLVT. The port is a hard macro with a
@@ -16,6 +17,13 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIBERTY)/$(sram).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_ABSTRACT)/channel_port_fast.lib
+
+# The platform bars every cell of fractional drive. The HB delay cells are freed for hold repair, mostly
+# on the channel inputs, where one HB4 does the work of three buffers. Override keeps the platform's own
+# list, which is read later, from replacing this one.
+FRACTIONAL_CELLS = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+	INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7*
+export override DONT_USE_CELLS = $(FRACTIONAL_CELLS) SDF* ICG*
 
 # FLOORPLAN
 # The die is the L: a 440 um square without its north-east quarter, which the CXL controller takes.
@@ -37,13 +45,47 @@ export PDN_TCL = $(PROJECT_FLOW)/scripts/top_pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/placed_reports.tcl
 
+# CLOCK TREE
+# The SRAMs' clock pins are taken off before the tree and joined to its register leaves after it. The
+# SDC is read again on the built tree, under a name of its own because the flow unsets SDC_FILE, and
+# timing is repaired only then.
+export PRE_CTS_TCL = $(PROJECT_FLOW)/scripts/top_tree_before.tcl
+export POST_CTS_TCL = $(PROJECT_FLOW)/scripts/top_tree.tcl
+export TOP_FLOW_SDC := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_global_route_before.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_constraints.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/scripts/top_constraints.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_FLOW)/scripts/top_final.tcl
+
+# GDS
+# The ports go in as hardened blocks. Until the routed port has a GDS, the merge is told to let its
+# cell stay empty, and the make says so.
+ifneq ($(wildcard $(PORT_GDS)),)
+export ADDITIONAL_GDS = $(PORT_GDS)
+else
+$(warning The port's GDS $(PORT_GDS) is missing: channel_port stays an empty cell in the top's GDS.)
+export GDS_ALLOW_EMPTY = fakeram.* channel_port
+endif
 
 # STAGE DEPENDENCIES
 # The flow's own rules do not list these hooks, so a change to them would not rerun their stage.
 $(RESULTS_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(PROJECT_FLOW)/scripts/top_layout.tcl $(DESIGN_CONFIG)
-$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(PROJECT_FLOW)/scripts/top_layout.tcl
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(PROJECT_FLOW)/scripts/top_layout.tcl $(MACRO_PLACEMENT_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_FLOW)/scripts/top_constraints.tcl \
+	$(PROJECT_FLOW)/scripts/top_reports.tcl $(PROJECT_FLOW)/scripts/top_port_buffers.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(PROJECT_FLOW)/scripts/top_constraints.tcl \
+	$(PROJECT_FLOW)/scripts/top_port_buffers.tcl
+$(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
+$(LOG_DIR)/6_report.log: $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL)

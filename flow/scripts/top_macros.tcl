@@ -85,8 +85,8 @@ set west_bottom [on_grid [expr { $notch_y + $corner_gap }] $upward up]
 place_pairs [lrange $remap 10 15] $west_start $west_bottom $channel $pair_gap
 
 # STAGING SRAMS
-# The staging pair stands in the south-west interior, nearest to all eight ports, one channel above
-# port 0 and in line with its west edge.
+# The staging pair stands in the south-west interior, nearest to all eight ports, 20 um above port 0 and
+# in line with its west edge. With a 12 um channel there, port 0's core bus overflowed the global route.
 set wide [macros_of fakeram7_256x256]
 set staging [lsearch -all -inline -regexp -nocase $wide {stag}]
 set bloom [lsearch -all -inline -regexp -nocase -not $wide {stag}]
@@ -94,7 +94,8 @@ expect_count $staging 2 "staging SRAMs"
 expect_count $bloom 4 "Bloom SRAMs"
 lassign [master_size fakeram7_256x256] wide_width wide_height
 lassign [port_origin 0] port0_x port0_y
-set staging_y [on_grid [expr { $port0_y + $::port_height + $::port_channel }] $upward up]
+set staging_gap 20.0
+set staging_y [on_grid [expr { $port0_y + $::port_height + $staging_gap }] $upward up]
 place_pairs $staging $port0_x $staging_y $channel $pair_gap
 
 # TRACKER SRAMS

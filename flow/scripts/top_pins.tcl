@@ -61,24 +61,66 @@ dict for {inst index} $port_index {
 
 # HOST PINS AND THE CORE CLOCK
 # They sit on the notch's inner edges, starting at the inner corner, where the front end is. The
-# placer reaches no edge of a notch, so each pin is placed here, alternating between two layers.
+# placer reaches no edge of a notch, so each pin is placed here, alternating between two layers. A pin
+# under a supply strap of its own layer, or at its end, has no access, so such places are skipped. The
+# grid comes after the pins, so the straps are found from the grid's own settings. The router keeps the
+# notch as an obstruction on every layer, and a pin that ends on it breaks the end-of-line spacing, so
+# the pins stop short of the edge by more than that spacing.
+proc strap_spans { layer_name } {
+  set spans {}
+  if { ![dict exists $::top_straps $layer_name] } {
+    return $spans
+  }
+  lassign [dict get $::top_straps $layer_name] pitch offset width spacing
+  set core [[ord::get_db_block] getCoreArea]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  if { [$layer getDirection] == "VERTICAL" } {
+    set start [ord::dbu_to_microns [$core xMin]]
+    set end [ord::dbu_to_microns [$core xMax]]
+  } else {
+    set start [ord::dbu_to_microns [$core yMin]]
+    set end [ord::dbu_to_microns [$core yMax]]
+  }
+  for {set low [expr { $start + $offset }]} {$low < $end} {set low [expr { $low + $pitch }]} {
+    lappend spans [list $low [expr { $low + 2 * $width + $spacing }]]
+  }
+  return $spans
+}
+
+proc clear_of_straps { center spans } {
+  foreach span $spans {
+    if { $center > [lindex $span 0] - 0.4 && $center < [lindex $span 1] + 0.4 } {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc place_along_notch_edge { names edge corner_x corner_y layers } {
   set pitch 0.096
   set length 0.2
+  set edge_gap 0.1
   set position 0.5
   set layer_index 0
+  foreach layer $layers {
+    dict set spans $layer [strap_spans $layer]
+  }
   foreach name $names {
     set layer [lindex $layers $layer_index]
     set track_pitch [expr { $layer in {M4 M5} ? 0.048 : 0.064 }]
     set track_offset [expr { $layer in {M4 M5} ? 0.012 : 0.016 }]
     set width [expr { $layer in {M4 M5} ? 0.024 : 0.032 }]
+    set corner [expr { $edge == "south" ? $corner_x : $corner_y }]
+    set along [expr { $track_offset + round(($corner + $position - $track_offset) / $track_pitch) * $track_pitch }]
+    while { ![clear_of_straps $along [dict get $spans $layer]] } {
+      set position [expr { $position + $pitch }]
+      set along [expr { $track_offset + round(($corner + $position - $track_offset) / $track_pitch) * $track_pitch }]
+    }
     if { $edge == "south" } {
-      set x [expr { $track_offset + round(($corner_x + $position - $track_offset) / $track_pitch) * $track_pitch }]
-      place_pin -pin_name $name -layer $layer -location [list $x [expr { $corner_y - $length / 2 }]] \
+      place_pin -pin_name $name -layer $layer -location [list $along [expr { $corner_y - $edge_gap - $length / 2 }]] \
         -pin_size [list $width $length]
     } else {
-      set y [expr { $track_offset + round(($corner_y + $position - $track_offset) / $track_pitch) * $track_pitch }]
-      place_pin -pin_name $name -layer $layer -location [list [expr { $corner_x - $length / 2 }] $y] \
+      place_pin -pin_name $name -layer $layer -location [list [expr { $corner_x - $edge_gap - $length / 2 }] $along] \
         -pin_size [list $length $width]
     }
     set position [expr { $position + $pitch }]
