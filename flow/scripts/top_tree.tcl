@@ -43,17 +43,11 @@ proc net_driver { net } {
   return NULL
 }
 
-proc distance { inst_a inst_b } {
-  lassign [$inst_a getLocation] xa ya
-  lassign [$inst_b getLocation] xb yb
-  return [expr { abs($xa - $xb) + abs($ya - $yb) }]
-}
-
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer of its own at its clock pin, of the leaf's flavour, driven from the net that
-# feeds the nearest ungated register leaf, so that it stands at the leaves' level. A leaf that drove SRAMs as well came
-# 150 ps late, its registers with it. Timing repair would turn these buffers into delay cells, clocking
-# an SRAM up to 200 ps after the registers, so they are kept as built.
+# feeds the nearest ungated register leaf, so that it stands at the leaves' level. A leaf that drove
+# SRAMs as well came 150 ps late, its registers with it. Timing repair would turn these buffers into
+# delay cells, clocking an SRAM up to 200 ps after the registers, so they are kept as built.
 set leaves {}
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name net_name

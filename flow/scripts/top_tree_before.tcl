@@ -31,9 +31,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Port scan clock pins taken off the core clock: [llength $::port_scan_clock_pins]"
 
 # SCAN CLOCK
-# The functional SDC has no scan_clk, so placement buffered its net as data, with a chain of inverters
-# that clocked the lockups 800 ps after the ports in shift. The repeaters come out here, and the flow
-# declares the clock, so that it gets a tree of its own over the lockups and the ports' scan clock pins.
+# The functional SDC has no scan_clk, so placement buffers its net as data. In one layout that chain of
+# inverters clocked the lockups 1.4 ns late in shift. The repeaters come out here, and the flow declares
+# the clock, so that its net gets a tree of its own.
 set block [ord::get_db_block]
 set scan_clock_net [[$block findBTerm scan_clk] getNet]
 set repeaters {}
