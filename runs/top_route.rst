@@ -185,8 +185,14 @@ Clock tree of route-5
      - 187.4 to 227.6
      - 90 to 117
 
-The port's flops are thus clocked about 430 to 500 ps after the root at SS, in the registers' range, and
-the insertion stays under 600 ps. The flat spread has not been measured.
+The project's flat check of route-5 (the top's sign-off netlist and parasitics, with the routed port's
+in each copy) gives the top's flops 449.9 to 484.7 ps at SS and 294.9 to 333.9 ps at FF, and at most
+506.0 ps (SS) and 343.7 ps (FF) at any flop, under the 600 ps of insertion. It fails the skew of 100 ps
+with 343.1 ps at SS, because it counts under ``clk_core`` the ports' channel-side flops too, from 162.9
+ps on, which ``clk_ch`` clocks at the same times. Taken from the port pins and the port's own tree, the
+ports' ``clk_core`` flops lie between about 450 and 506 ps at SS, in the top's range. The same check
+times the whole chip flat: the only miss is setup at SS in functional mode, -69.8 ps from ``scan_in[6]``
+to the first scan flop of port 3, and hold is met in both modes at SS and FF (8.2 ps at least).
 
 Stage times of route-5, in seconds of the tool: floorplan 6, placement 30, tree 41, global route 40,
 detailed route 27, fill 2, GDS merge 18, final report 16. Cells: 74,341 without fill and taps, 9,631 um2,
