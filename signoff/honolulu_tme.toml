@@ -22,9 +22,11 @@ name = "shift"
 sdc = ["constraints/honolulu_tme.shift.sdc"]
 
 # PORT BUDGETS
-# The chain ends take 30% of the period of the clock they are timed on, as at the port.
+# In shift the chain ends take 30% of the scan period each way, as at the port. In functional mode the
+# chains are idle and their ends carry no budget.
 [[timing.port]]
 name = ["scan_*"]
+modes = ["shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
