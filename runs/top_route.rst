@@ -127,6 +127,12 @@ Runs
      - -50.3 / -149.6
      - 10.8
      - 0
+   * - route-6
+     - scan input nets at three times the width
+     - 566
+     - -43.3 / -134.1
+     - 10.0
+     - 0
 
 The overflow is that of the first global route, before repair. Every edge over the adjusted capacity
 still had free tracks (GRT-9010), and after repair 213 tracks were left over it in route-5. Pins on the
@@ -134,7 +140,7 @@ notch's edges first ended on the router's obstruction of the notch and gave 200 
 and four of them lay on M7 straps and had no access. They now stand 0.1 um inside the die and clear of
 the straps.
 
-Sign-off's slack and electrical checks on route-3, route-4 and route-5:
+Sign-off's slack and electrical checks on route-3 to route-6:
 
 .. list-table::
    :header-rows: 1
@@ -155,6 +161,10 @@ Sign-off's slack and electrical checks on route-3, route-4 and route-5:
      - -0.050, 4 endpoints
      - +0.0078
      - passes
+   * - route-6
+     - -0.042, 4 endpoints
+     - +0.0076
+     - passes
 
 In route-3, repair had turned four SRAM clock buffers into HB1 delay cells, which clocked the
 exact-counter SRAMs and remap banks 2 and 3 up to 220 ps after the registers and broke the slew limit.
@@ -166,8 +176,8 @@ and 1.4 ns of delay to the lockups. The flow now takes those repeaters out befor
 The routed top of route-5 is in the picture ``honolulu_tme_routed.png``, with the ports, the SRAMs
 and the wires of M2 to M7.
 
-Clock tree of route-5
----------------------
+Clock tree
+----------
 
 .. list-table::
    :header-rows: 1
@@ -177,32 +187,48 @@ Clock tree of route-5
      - Port ``clk_core`` pins (ps)
      - Port's own tree (ps)
    * - SS
-     - 428.4 / 446.6 / 494.8
+     - 428.4 / 446.6 / 494.8 (route-5)
      - 277.7 to 309.6
      - 149 to 194
    * - FF
-     - 279.6 / 294.8 / 337.2
+     - 279.6 / 294.8 / 337.2 (route-5)
      - 187.4 to 227.6
      - 90 to 117
 
-The project's flat check of route-5 (the top's sign-off netlist and parasitics, with the routed port's
-in each copy) gives the top's flops 449.9 to 484.7 ps at SS and 294.9 to 333.9 ps at FF, and at most
-506.0 ps (SS) and 343.7 ps (FF) at any flop, under the 600 ps of insertion. It fails the skew of 100 ps
-with 343.1 ps at SS, because it counts under ``clk_core`` the ports' channel-side flops too, from 162.9
+The project's flat check of route-6 (the top's sign-off netlist and parasitics, with the routed port's
+in each copy) gives the top's flops 458.3 to 495.3 ps at SS and 301.4 to 344.1 ps at FF, and at most
+516.1 ps (SS) and 347.9 ps (FF) at any flop, under the 600 ps of insertion. It fails the skew of 100 ps
+with 353.1 ps at SS, because it counts under ``clk_core`` the ports' channel-side flops too, from 163.0
 ps on, which ``clk_ch`` clocks at the same times. Taken from the port pins and the port's own tree, the
-ports' ``clk_core`` flops lie between about 450 and 506 ps at SS, in the top's range. The same check
-times the whole chip flat: the only miss is setup at SS in functional mode, -69.8 ps from ``scan_in[6]``
-to the first scan flop of port 3, and hold is met in both modes at SS and FF (8.2 ps at least).
+ports' ``clk_core`` flops lie between about 450 and 516 ps at SS, in the top's range.
 
-Stage times of route-5, in seconds of the tool: floorplan 6, placement 30, tree 41, global route 40,
-detailed route 27, fill 2, GDS merge 18, final report 16. Cells: 74,341 without fill and taps, 9,631 um2,
-of which 8,406 hold cells (6.6% of the area) and 5.5% SLVT.
+Flat setup at SS misses by up to 56.2 ps on the channel inputs (``ch0_wd_ready`` to ``ch3_wd_ready``
+into the port's write-data registers, 80 endpoints and more). Flat, the channel budgets count from the
+port's own channel registers, some 225 ps after the pin, while the top's timing with the port's view
+counts them from the clock pin, and its hold repair pads each channel input for the port's tree. At SS
+that padding takes about 270 ps:
+
+.. code-block:: text
+
+    724.8 v input external delay
+    784.4 v input1120/Y (BUFx2_ASAP7_75t_R)
+    924.0 v hold35552/Y (HB4xp67_ASAP7_75t_R)
+   1055.1 v hold46017/Y (HB1xp67_ASAP7_75t_R)
+   1420.2 ^ u_port[3]/u_channel_side.ch_wd_data[69]$_DFFE_PP_/D
+  -56.2   slack (VIOLATED)
+
+Flat hold is met in both modes at SS and FF (8.2 ps at least).
+
+Stage times of route-6, in seconds of the tool: floorplan 8, placement 33, tree 52, global route 44,
+detailed route 23, fill 2, GDS merge 17, final report 14. Cells: 74,052 without fill and taps, 9,624 um2,
+of which 8,218 hold cells (6.5% of the area) and 5.7% SLVT.
 
 Misses
 ------
 
-The four setup misses are the scan inputs of the chains that begin in ports 2 and 3. Their pins are at
-the north end of the west leg, some 600 um from those ports, and the port's view asks 146 to 220 ps of
-setup at its ``scan_in`` pins, of which about 180 ps is its own tree. The wire takes 240 to 300 ps with
-16 repeaters, against 283 ps of input budget. The port's view times ``scan_in`` without its scan
-enable, so sign-off sees the paths in functional mode too.
+The four setup misses of sign-off are the scan inputs of the chains that begin in ports 2 and 3. Their
+pins are at the north end of the west leg, some 600 um from those ports, and the port's view asks 146
+to 220 ps of setup at its ``scan_in`` pins, of which about 180 ps is its own tree. The wire takes 240
+to 300 ps with 16 repeaters, against 283 ps of input budget. The port's view times ``scan_in`` without
+its scan enable, so sign-off sees the paths in functional mode too. Flat timing adds the channel-input
+misses above, which come from the two ways of counting the channel budgets and not from the layout.

@@ -98,7 +98,7 @@ assign_ndr -ndr double_width -all_clocks
 
 # SCAN INPUTS
 # Each scan input crosses the die from the north end of the west leg to a port's scan input, with 300 ps
-# for some 600 um. Its repeated nets keep to M6 and M7 at double width.
+# for some 600 um. Its repeated nets keep to M6 and M7 at three times the width.
 proc repeated_nets { net } {
   set nets {}
   while { $net != "NULL" } {
@@ -121,11 +121,12 @@ proc repeated_nets { net } {
   return $nets
 }
 
+create_ndr -name triple_width -width *3 -spacing *2
 foreach bterm [$block getBTerms] {
   if { [regexp {^scan_in} [$bterm getName]] && [$bterm getNet] != "NULL" } {
     foreach net [repeated_nets [$bterm getNet]] {
       set_net_routing -layers M6-M7 [get_nets [$net getName]]
-      assign_ndr -ndr double_width -net [$net getName]
+      assign_ndr -ndr triple_width -net [$net getName]
     }
   }
 }
