@@ -19,7 +19,7 @@ route-port-first,2026-12-25,244cf2e,channel_port,GDS,194.7,0.0,,101,0,2589,,flow
 route-port-stitched,2026-12-25,e890002,channel_port,GDS,194.7,0.0,,,0,,,flow of the working tree before c99ef7b; chains stitched; hold margin 15 ps; 4495 hold buffers (17% of cell area)
 signoff-port-1,2026-12-25,285ed63,channel_port,signoff,22.3,0.0,2.6,5,0,2577,24334,SIGNOFF PASS after the mutant row was removed; 2248 hold buffers (8.4%); utilization 64% final; build/signoff/channel_port
 place-top-column,2026-12-25,244cf2e,honolulu_tme,placement,-139.6,-173.0,,108,,,,layout scripts of the working tree; west port column at x 4.896 um so the channel pin buffers stand at the die edge; overflow 56228 before (M6 26284 M7 16637); global route of the placement without a tree
-cts-top-bufx,2026-12-25,244cf2e,honolulu_tme,clock tree,23.6,0.0,15.0,12109,,,,layout scripts of the working tree; placed port views; 16064 hold buffers of which about 14000 on channel inputs; overflow from a global route of the tree database
+cts-top-bufx,2026-12-25,244cf2e,honolulu_tme,clock tree,22.0,0.0,15.0,12109,,,,layout scripts of the working tree; placed port views; 16064 hold buffers of which about 14000 on channel inputs; overflow from a global route of the tree database
 cts-top-hb,2026-12-25,244cf2e,honolulu_tme,clock tree,7.5,0.0,10.0,280,,,,layout scripts of the working tree; HB delay cells freed for repair; hold margin 10 ps; 5305 hold cells
 route-top-1,2026-12-25,244cf2e,honolulu_tme,GDS,-86.7,-320.3,7.7,462,0,,,layout scripts of the working tree; routed port views and GDS of 08:17; 4 endpoints fail (scan_in to ports 2 and 3); overflow over the adjusted capacity with free tracks left
 route-top-3,2026-12-25,244cf2e,honolulu_tme,GDS,-56.0,-128.7,10.4,357,0,9610,74883,layout scripts of the working tree; staging SRAMs 20 um above port 0; scan input nets on M6-M7 at double width; sign-off setup -54 ps and shift hold -503 ps (scan_clk buffered as data); SRAM clock buffers over slew

@@ -88,7 +88,7 @@ Runs
    * - cts-bufx
      - tree, placed port views, buffers alone for hold
      - 12,109
-     - 23.6 / 0 (tree)
+     - 22.0 / 0 (tree)
      - 15.0 (tree)
      -
    * - cts-hb
