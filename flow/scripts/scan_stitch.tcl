@@ -221,6 +221,17 @@ if { $partitions_per_chain == 0 } {
 # sit in instances named *_sync, and no chain ends on one.
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 
+# A segment that ends in a lockup must not end on a synchronizer flop either, since the lockup would be a
+# second load of its output. The last other flop of the segment takes its place.
+proc sync_off_end { items } {
+  set plain [lsearch -all -regexp -not [lmap item $items { [lindex $item 0] getName }] {_sync\.}]
+  if { [llength $plain] == 0 || [lindex $plain end] == [llength $items] - 1 } {
+    return $items
+  }
+  set index [lindex $plain end]
+  return [concat [lreplace $items $index $index] [list [lindex $items $index]]]
+}
+
 # New cells take the supply nets of the scan flops, since the grid's connections were made before them
 set supply_nets {}
 foreach iterm [[lindex [lindex $all_flops 0] 0] getITerms] {
@@ -258,6 +269,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set last [lindex $home_flops $last_index]
   set home_flops [concat [lreplace $home_flops $last_index $last_index] [list $last]]
   set half [expr { [llength $home_flops] / 2 }]
+  set home_first [sync_off_end [lrange $home_flops 0 [expr { $half - 1 }]]]
 
   # Elements {kind tree object x y}, where a partition chain holds its chain index in x
   set elements {}
@@ -265,12 +277,12 @@ for {set k 0} {$k < $chain_count} {incr k} {
     lassign [lindex $partition_chains [expr { $k * $partitions_per_chain + $p }]] inst pin_index
     lappend elements [list partition "partition:[$inst getName]" $inst $pin_index]
   }
-  foreach item [lrange $home_flops 0 [expr { $half - 1 }]] {
+  foreach item $home_first {
     lappend elements [list flop $home_tree {*}$item]
   }
   dict for {tree items} $segments {
     if { $tree != $home_tree } {
-      foreach item $items {
+      foreach item [sync_off_end $items] {
         lappend elements [list flop $tree {*}$item]
       }
     }
