@@ -60,11 +60,28 @@ lib = { slow = "$port/abstract/channel_port_slow.lib", typical = "$port/abstract
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between trees or out of a port"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the register block ignores the protection type and grants every access"
+
 # CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_port*"]
+modes = ["func"]
+reason = "the raw core reset runs to every port, whose own reset synchronizer takes it"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "apb_presetn"]
@@ -102,9 +119,3 @@ from = ["u_registers.u_apb.access_*", "u_registers.u_core.response_*"]
 modes = ["func"]
 reason = "address, data and response are held from the toggle until the acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["host_*", "ch*_req_ready", "ch*_wd_ready", "ch*_rd_*", "apb_psel", "apb_penable", "apb_pwrite",
-        "apb_paddr", "apb_pwdata", "apb_pstrb", "apb_pprot"]
-modes = ["shift"]
-reason = "functional inputs are cut in shift, where scan_en holds every scan flop on SI"
