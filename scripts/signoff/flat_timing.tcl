@@ -85,10 +85,18 @@ file rename -force $results/timing.txt.part $results/timing.txt
 # CLOCK TREES
 # Insertion is the clock's arrival at each flop without the 5% derates, and skew the spread of those
 # arrivals over every flop of the clock. SRAM clock pins hang on the same tree but are no flops.
+# all_registers -clock also returns flops that the clock reaches only through a mux input that case
+# analysis holds off, so each pin must show the clock among its own clocks.
 proc flop_clock_pins {clock} {
   lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    expr {[get_property $cell is_macro] || [get_property $cell is_memory] ? [continue] : $pin}
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+      continue
+    }
+    if {[lsearch -exact [lmap reaching [get_property $pin clocks] {get_name $reaching}] $clock] < 0} {
+      continue
+    }
+    set pin
   }
 }
 
