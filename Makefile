@@ -66,6 +66,13 @@ bench-4state:
 	printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench-4state/files.f
 	$(call simulate_four_state,$(BUILD)/bench-4state/files.f,tb_top,$(BENCH_RUNS),$(BUILD)/bench-4state)
 
+# COVERAGE
+# Lines and branches of the RTL that the testbench reaches, at least 90% at each level since RTL freeze.
+.PHONY: coverage
+coverage:
+	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/port-coverage,--only coverage)
+	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/top-coverage,--only coverage)
+
 # MUTANTS
 .PHONY: mutants
 mutants:
@@ -196,6 +203,6 @@ prove-shift-cuts-bad: $(BUILD)/channel_port/results/6_final.def
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: bench mutants synth place-port abstract-port check-placed-port check-placed-bad \
+ci: bench coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
 	prove-shift-cuts-bad scan-sim-port scan-sim-bad

@@ -64,6 +64,11 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_global_route_before.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_constraints.tcl
+# Hold misses that only extracted wires show are repaired on the routed database, 18 ps deep, since
+# sign-off read hold at FF about 11 ps worse at the staging SRAMs than the repair after global routing.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/route_eco.tcl
+export ECO_CONSTRAINTS = $(PROJECT_FLOW)/scripts/top_constraints.tcl
+export ECO_HOLD_MARGIN = 18
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/scripts/top_constraints.tcl
@@ -89,5 +94,5 @@ $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_FLOW)/scrip
 	$(PROJECT_FLOW)/scripts/top_reports.tcl $(PROJECT_FLOW)/scripts/top_port_buffers.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(PROJECT_FLOW)/scripts/top_constraints.tcl \
 	$(PROJECT_FLOW)/scripts/top_port_buffers.tcl
-$(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
+$(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)
 $(LOG_DIR)/6_report.log: $(PRE_FINAL_REPORT_TCL) $(POST_FINAL_REPORT_TCL)

@@ -1,0 +1,41 @@
+# HOLD ECO
+# Sign-off reads hold from wires extracted after detailed routing, a few picoseconds worse at FF than
+# the repair after global routing saw. The last misses are repaired here on the routed database, with
+# extracted parasitics, and only the nets that the repair touched are routed again.
+set block [ord::get_db_block]
+source $::env(ECO_CONSTRAINTS)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+
+# A net is routed again where one of its cells is new or has moved.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [$inst getLocation] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO nets routed again: [dict size $touched]"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
