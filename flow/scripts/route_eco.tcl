@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# A hold buffer may drive a long net on its own, so slew and load are repaired after it.
+repair_design -verbose
 detailed_placement
 
 # A net is routed again where one of its cells is new or has moved.
