@@ -15,8 +15,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# A hold buffer may drive a long net on its own, so slew and load are repaired after it.
-repair_design -verbose
+# A hold buffer may drive a long net on its own, so slew and load are repaired after it, with 15% in
+# hand, since sign-off read slews 2% over those of this extraction.
+repair_design -slew_margin 15 -cap_margin 15 -verbose
 detailed_placement
 
 # A net is routed again where one of its cells is new or has moved.
