@@ -17,7 +17,7 @@ set ::grid_upward 0.048
 set ::top_straps {
   M5 {10.8 2.7 0.12 0.072}
   M6 {10.8 2.7 0.288 0.096}
-  M7 {21.6 5.4 0.288 0.096}
+  M7 {10.8 5.4 0.288 0.096}
 }
 
 set ::port_master [[ord::get_db] findMaster channel_port]

@@ -28,7 +28,9 @@ add_pdn_connect -grid port_grid -layers {M5 M6}
 
 # SRAMS
 # Fakeram supplies are M4 bars across the macro; M5 straps over it reach them and meet the M6 straps.
+# They stand at half the core's pitch, because the remap bank at the east end of the south leg dropped
+# 2.2% with straps at 5.4 um and M7 at 21.6 um.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {fakeram.*} -halo 1.0
-add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
