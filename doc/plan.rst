@@ -396,7 +396,9 @@ Floorplan and power
 
 The top is an L: a 440 um square with the north-east quarter (x > 220 um, y > 220 um) left to the CXL
 controller. Ports 0 to 3 sit in a row along the south edge, about 25 um above it, and ports 4 to 7 in a
-column along the west edge, all at R0 with channels of at most 12 um. Host pins and ``clk_core`` are on
+column along the west edge, all at R0 with channels of at most 12 um. The west column stands 4.9 um
+from the die edge, so that the buffers of its channel pins fit between the edge and the ports; nearer
+the edge they were placed east of the ports, and every channel net crossed its port twice. Host pins and ``clk_core`` are on
 the inner edges of the notch, and APB, ``pclk`` and scan pins at the north end of the west leg. Fakeram
 pins are all on the left edge (M4), so SRAMs are placed in mirrored pairs that share a pin channel: ten
 remap SRAMs on the south-leg edge of the notch and six on the west-leg edge, the Bloom and
@@ -406,5 +408,7 @@ centre.
 The port's outline is set by its pin edges and its cell area at 58% utilization. The ``ch_*`` pins are on
 its west edge (M4) and the ``core_*``, clock, reset and scan pins on its north edge (M3 and M5). The port
 grid has M1 and M2 rails and M5 straps, which are its supply pins. The top adds M6 and M7 straps over the
-L, crosses the port straps from M6 and reaches the SRAMs from M5. The 3% IR budget per rail is split 1%
+L, crosses the port straps from M6 and reaches the SRAMs from M5. The M5 and M6 straps stand every
+10.8 um, the M7 straps every 10.8 um, and the M5 straps over the SRAMs every 2.7 um; with M7 at 21.6 um
+and the SRAMs' straps at 5.4 um the remap bank at the east end of the south leg dropped 2.2%. The 3% IR budget per rail is split 1%
 in the port and 2% in the top, with SRAMs taken at 3 mW (256x128), 5 mW (256x256) and 2 mW (256x64).
