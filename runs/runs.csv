@@ -25,3 +25,6 @@ route-top-1,2026-12-25,244cf2e,honolulu_tme,GDS,-86.7,-320.3,7.7,462,0,,,layout 
 route-top-3,2026-12-25,244cf2e,honolulu_tme,GDS,-56.0,-128.7,10.4,357,0,9610,74883,layout scripts of the working tree; staging SRAMs 20 um above port 0; scan input nets on M6-M7 at double width; sign-off setup -54 ps and shift hold -503 ps (scan_clk buffered as data); SRAM clock buffers over slew
 route-top-5,2026-12-25,1004307,honolulu_tme,GDS,-50.3,-149.6,10.8,365,0,9631,74341,own scan_clk tree; SRAM clock buffers kept; lost port buffers put back; sign-off slack and electrical: setup -50.2 ps on 4 scan_in endpoints; hold +7.8 ps in every mode; electrical passes; 8406 hold cells (6.6% of area); SLVT 5.5%; flat check: setup -69.8 ps on scan_in[6] at SS, clk_core insertion 506 ps, skew 343 ps with the ports channel flops counted
 route-top-6,2026-12-25,0f8cae0,honolulu_tme,GDS,-43.3,-134.1,10.0,566,0,9624,74052,scan input nets at three times the width (tree script of the working tree); sign-off slack and electrical: setup -42.1 ps on 4 scan_in endpoints; hold +7.6 ps in every mode; electrical passes; flat check: setup -56.2 ps on ch3_wd_ready into port 3 (channel budgets counted from the port's registers flat; hold padding of about 270 ps at SS); insertion 516 ps
+signoff-top-1,2026-12-25,849f5c4,honolulu_tme,signoff,,,-3.3,,0,,,working tree after 849f5c4; whole run stopped after its findings; FF hold -3.3 ps at staging SRAM wd_in (2 endpoints); IR VDD 2.20% (limit 2%); equiv error on the ports' rewired scan_in pins; slack setup and electrical passed
+signoff-top-2,2026-12-25,84466d7,honolulu_tme,signoff,,,,335,0,,,working tree after 84466d7 (strap change of 7108606); route ECO (420 hold buffers); PDN M7 and SRAM M5 doubled; slack and IR pass; 3 pins at 365 ps slew behind ECO hold buffers
+signoff-top-3,2026-12-25,d55e054,honolulu_tme,signoff,,,,,0,,,working tree after d55e054 (strap change of 7108606); design repair after the ECO without margin; 2 pins at 326 ps slew
