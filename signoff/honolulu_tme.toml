@@ -30,6 +30,12 @@ modes = ["shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # The tester holds the functional pins during shift, which gives them 30% of the shift period each way.
 [[timing.port]]
 name = ["host_*", "ch*", "apb_*"]
