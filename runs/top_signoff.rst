@@ -40,7 +40,7 @@ Final run
 ---------
 
 The fourth whole run (``signoff run --record`` on the layout of commit ebfb90c, 8 threads for the
-flow) reported, in order:
+flow) reported:
 
 .. code-block:: text
 
@@ -51,10 +51,22 @@ flow) reported, in order:
    PASS  corners, equiv (6 of 6), rtl (6 of 6), gatesim (20 of 20), power (13 of 13), lvs, ir (2 of 2),
          routing (6 of 6), mutants (2 of 2), drc (3 of 3)
 
-Its exception audit ran single-threaded in each mode for over 50 minutes, and the checks that wait for
-it (clocks, constrained, exceptions, sdc) and the project checks after them (levels, goals, record)
-had not reported when this record was written. The top is therefore not signed off, and the figures of
-``runs/signoff.csv`` hold the port's alone.
+   PASS  exceptions   3 of 3 items passed, 3386 s
+   PASS  constrained  19 of 19 items passed
+   FAIL  sdc          28 of 30 items passed
+         fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: no [[timing.port]]
+         gives input_ns (the SDC has [0, 0] ns against the mean clock arrival at SS)
+   FAIL  levels       0 of 1 items passed
+         fail channel_port: no run of its own has judged this GDS
+   PASS  goals        2 of 2 items passed
+   figures: setup_slack_ns=0.007269 hold_slack_ns=0.008973 cell_area_um2=9392.4 power_mw=180.42
+   SIGNOFF FAIL honolulu_tme (not signed off): 27 passed; failed: sdc, levels
+
+The configuration gave the scan ports a budget in shift only, so the functional mode had none. It now
+states 0 ns each way in functional mode, as the SDC sets. The levels check found no port run on the
+port's GDS as this build folder holds it, because the run used a copy of the port's results; in one
+build, ``make signoff`` runs the port first. Neither fix has been run, and both stand in
+``signoff/pending``. The run's figures were written to ``runs/signoff.csv`` by ``--record``.
 
 On the same layout ``make own-checks`` gave clk_core insertion 580.0 ps and skew 60.7 ps at SS over
 all 32,612 core flops of the hierarchy, hold buffers at 6.9% of the top's cell area, 5.5% SLVT cells,
