@@ -66,9 +66,15 @@ $(PORT_ABSTRACT)/channel_port.sdc: $(call flow_results,channel_port)/6_final.def
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FLOW_SDC_channel_port) > $@
 
-$(PORT_ABSTRACT)/channel_port_%.lib: $(PORT_ABSTRACT)/channel_port.sdc flow/scripts/port_abstract.tcl
+# The clk_ch arcs then count from the mean arrival at the port's channel registers, as the channel
+# budgets do (scripts/reference_view.py).
+$(PORT_ABSTRACT)/channel_port_%.lib: $(PORT_ABSTRACT)/channel_port.sdc flow/scripts/port_abstract.tcl \
+		scripts/reference_view.py
 	$(call flow_make,channel_port,CORNERS=$* ABSTRACT_DIR=$(abspath $(PORT_ABSTRACT)) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/port_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run)
+	python3 scripts/reference_view.py --clock clk_ch --mean $$(cat $(PORT_ABSTRACT)/channel_port_$*.clk_ch_mean) \
+		--note "The channel budgets count from there, at the port and at the top." \
+		$(PORT_ABSTRACT)/channel_port_$*.model.lib $@
 
 $(PORT_ABSTRACT)/channel_port.lef: $(PORT_ABSTRACT)/channel_port_slow.lib
 

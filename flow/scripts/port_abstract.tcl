@@ -17,7 +17,19 @@ set_propagated_clock [all_clocks]
 # TIMING VIEW
 # The arcs start at the clock pins, so no source latency goes into them.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -corner $corner $::env(ABSTRACT_DIR)/channel_port_$corner.lib
+
+# The specification counts each channel's budgets from the mean clock arrival at the registers that the
+# channel meets, and those registers all stand inside the port, so the top has no clk_ch register of its
+# own to count from. The timer writes every arc from the clock pin, with the port's clk_ch tree inside
+# it, and ignores source latency there. The mean is therefore written beside the view, and the make step
+# that follows moves the clk_ch arcs to it (scripts/reference_view.py). clk_core keeps its tree in the
+# arcs, since the top balances its own tree against it.
+set channel_mean [mean_clock_arrival clk_ch]
+puts "clk_ch mean arrival at the port's registers, $corner corner: $channel_mean"
+set handle [open $::env(ABSTRACT_DIR)/channel_port_$corner.clk_ch_mean w]
+puts $handle $channel_mean
+close $handle
+write_timing_model -corner $corner $::env(ABSTRACT_DIR)/channel_port_$corner.model.lib
 
 # PHYSICAL VIEW
 # M1 to M5 are closed over the whole port, so the top routes across it on M6 and M7 only.
