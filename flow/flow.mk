@@ -100,6 +100,41 @@ $(SRAM_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mkdir -p $(@D)
 	sed 's/^\( *\)direction : input;/&\n\1max_transition : 0.227;/' $< > $@
 
+# HAND-OFF VIEWS
+# Each level's GDS, LEF, Liberty for each corner, netlist, parasitics, both modes' constraints and the
+# functional constraints as the flow wrote them out, in build/views/LEVEL. The port's LEF and Liberty
+# are the views that the top was built with. The top's are written like the port's, one corner a
+# session from the SDC without set_driving_cell, with every arc counted from the top's clock pins.
+VIEWS := $(BUILD)/views
+TOP_VIEWS := $(BUILD)/honolulu_tme/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/honolulu_tme_slow.lib $(TOP_VIEWS)/honolulu_tme_fast.lib
+
+$(TOP_VIEWS)/honolulu_tme.sdc: $(call flow_results,honolulu_tme)/6_final.def $(FLOW_SDC_honolulu_tme)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FLOW_SDC_honolulu_tme) > $@
+
+$(TOP_VIEWS)/honolulu_tme_%.lib: $(TOP_VIEWS)/honolulu_tme.sdc flow/scripts/top_views.tcl
+	$(call flow_make,honolulu_tme,CORNERS=$* VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$* run)
+
+# $(1) level, $(2) folder of its LEF and Liberty
+define copy_views
+mkdir -p $(VIEWS)/$(1)
+cp $(call flow_results,$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
+cp $(call flow_results,$(1))/6_final.v $(VIEWS)/$(1)/$(1).v
+cp $(call flow_results,$(1))/6_final.spef $(VIEWS)/$(1)/$(1).spef
+cp $(call flow_results,$(1))/6_final.sdc $(VIEWS)/$(1)/$(1).final.sdc
+cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/$(1).lef $(2)/$(1)_*.lib $(VIEWS)/$(1)/
+endef
+
+.PHONY: views
+views: $(PORT_ABSTRACT_FILES) $(TOP_VIEW_FILES) $(call flow_results,honolulu_tme)/6_final.def
+	rm -rf $(VIEWS)
+	$(call copy_views,channel_port,$(PORT_ABSTRACT))
+	rm $(VIEWS)/channel_port/channel_port_*.model.lib
+	$(call copy_views,honolulu_tme,$(TOP_VIEWS))
+	ls -l $(VIEWS)/channel_port $(VIEWS)/honolulu_tme
+
 # PICTURES AND CHECKS
 # The router draws no pictures, so OpenROAD draws them from the DEF written after detailed placement.
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
