@@ -3,6 +3,10 @@ source /opt/signoff/sdc.tcl
 # CLOCKS
 create_clock -name clk_core -period 941 [get_ports clk_core]
 create_clock -name clk_ch -period 1250 [get_ports clk_ch]
+# The top feeds this pin from its core clock root, so in functional mode it runs at the core clock's
+# period (Honolulu-TME plan, Scan). The root muxes select the mission clocks under the case analysis
+# below, so the clock times no path here.
+create_clock -name scan_clk -period 941 [get_ports scan_clk]
 set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
 set_clock_uncertainty -setup 37.5 [get_clocks clk_ch]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_ch}]
