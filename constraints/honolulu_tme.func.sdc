@@ -67,13 +67,14 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN INTERFACE
-# Outside shift the chains are idle, because scan_en holds every flop on D, so the tester's budget
-# applies in shift alone. Here the chain ends are timed on the core clock with no outside delay, which
-# keeps every link constrained, and the 600 um from the scan pins to the far ports has the whole period.
+# Outside shift the chains are idle, because scan_en holds every flop on D, and the chip holds the scan
+# pins. They are still timed on the core clock, so that every link from the pins to the ports stays
+# constrained, with 10% of the core period outside the block each way; the 600 um from the scan pins to
+# the far ports takes the rest.
 set scan_outside [at_mean_arrival clk_core]
-set_input_delay {*}$scan_outside -max 0 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -max 94.1 [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$scan_outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -max 94.1 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # RESETS

@@ -23,7 +23,7 @@ sdc = ["constraints/honolulu_tme.shift.sdc"]
 
 # PORT BUDGETS
 # In shift the chain ends take 30% of the scan period each way, as at the port. In functional mode the
-# chains are idle and their ends carry no budget.
+# chains are idle and the chip holds the scan pins; 10% of the core period each way keeps them timed.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
@@ -33,8 +33,8 @@ output_pct = [0.0, 30.0]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 # The tester holds the functional pins during shift, which gives them 30% of the shift period each way.
 [[timing.port]]
