@@ -128,6 +128,8 @@ endif
 # The port runs first, since the top's check of its levels reads the port's report. The routed
 # databases come from the flow's final stage. The project's own checks, the scan shift simulations and
 # the shift-cut proofs follow, each with its bad case, and every step runs even when one before it fails.
+# SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 ifneq ($(wildcard scripts/signoff/checks.mk),)
 include scripts/signoff/checks.mk
 endif
@@ -141,8 +143,8 @@ SIGNOFF_STEPS := own-checks own-checks-bad scan-sim-port scan-sim-top scan-sim-b
 .PHONY: signoff
 signoff: $(BUILD)/channel_port/results/6_final.def $(PORT_ABSTRACT_FILES) $(BUILD)/honolulu_tme/results/6_final.def
 	failed=""; \
-	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/channel_port) || failed="$$failed channel_port"; \
-	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme) || failed="$$failed honolulu_tme"; \
+	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/channel_port,$(SIGNOFF_FLAGS)) || failed="$$failed channel_port"; \
+	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme,$(SIGNOFF_FLAGS)) || failed="$$failed honolulu_tme"; \
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "ALL SIGN-OFF STEPS PASSED"
 
