@@ -28,3 +28,6 @@ route-top-6,2026-12-25,0f8cae0,honolulu_tme,GDS,-43.3,-134.1,10.0,566,0,9624,740
 signoff-top-1,2026-12-25,849f5c4,honolulu_tme,signoff,,,-3.3,,0,,,working tree after 849f5c4; whole run stopped after its findings; FF hold -3.3 ps at staging SRAM wd_in (2 endpoints); IR VDD 2.20% (limit 2%); equiv error on the ports' rewired scan_in pins; slack setup and electrical passed
 signoff-top-2,2026-12-25,84466d7,honolulu_tme,signoff,,,,335,0,,,working tree after 84466d7 (strap change of 7108606); route ECO (420 hold buffers); PDN M7 and SRAM M5 doubled; slack and IR pass; 3 pins at 365 ps slew behind ECO hold buffers
 signoff-top-3,2026-12-25,d55e054,honolulu_tme,signoff,,,,,0,,,working tree after d55e054 (strap change of 7108606); design repair after the ECO without margin; 2 pins at 326 ps slew
+route-top-7,2026-12-25,16f4caa,honolulu_tme,GDS,37.8,0.0,,441,,,,fresh build; port views with clk_ch arcs counted from the mean register arrival (b44acde); hold buffers 1138 after the tree + 2396 after global routing + 270 after detailed routing; flat timing on this layout: func SS setup +46.5 ps and FF hold +5.8 ps; port sign-off failed power (scan_clk pin read against the shift period) and so ir and record; top sign-off stopped during drc after every other check but levels and record had ended: all passed but sdc (scan budget of 0 ns in func mode)
+route-port-2,2026-12-25,16802a1,channel_port,GDS,15.0,0.0,,10,,,,port func SDC with scan_clk at the core period; 2176 + 492 hold buffers; overflow is the tracks over the adjusted capacity in the first global route
+route-top-8,2026-12-25,067494f,honolulu_tme,GDS,7.9,0.0,,416,,,,scan pins 94.1 ps outside the block in func mode; routed port of route-port-2; hold buffers 1175 + 2467 + 365

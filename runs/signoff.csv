@@ -16,16 +16,16 @@ channel_port,timed_endpoints,18079
 channel_port,wire_length_um,94925.5
 honolulu_tme,bench_host_accept_per_kcycle,999
 honolulu_tme,bench_swap_cycles,4447
-honolulu_tme,cell_area_um2,9392.38
+honolulu_tme,cell_area_um2,9255.97
 honolulu_tme,core_area_um2,191602
 honolulu_tme,die_area_um2,193600
 honolulu_tme,excepted_endpoints,6165
 honolulu_tme,exceptions,25
-honolulu_tme,hold_slack_ns,0.008973
+honolulu_tme,hold_slack_ns,0.004599
 honolulu_tme,max_delays_ns,12.191
 honolulu_tme,period_ns,0.941
-honolulu_tme,power_mw,180.42
-honolulu_tme,setup_slack_ns,0.007269
+honolulu_tme,power_mw,204.779
+honolulu_tme,setup_slack_ns,0.035335
 honolulu_tme,synth_cells,42898
 honolulu_tme,timed_endpoints,58031
-honolulu_tme,wire_length_um,1.5443e+06
+honolulu_tme,wire_length_um,1.56094e+06

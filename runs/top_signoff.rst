@@ -73,3 +73,55 @@ all 32,612 core flops of the hierarchy, hold buffers at 6.9% of the top's cell a
 and one miss: flat setup of -48.2 ps at SS on the ports' channel inputs (see the README). The scan
 shift simulation of the routed top passed all 16 chains, and the shift-cut proof passed on its 11,049
 scan flops.
+
+Fresh build with re-referenced port views
+-----------------------------------------
+
+The port's timing views now count the ``clk_ch`` arcs from the mean register arrival
+(``runs/view_reference.rst``). On a fresh build of commit 16f4caa, ``make signoff`` ran the port and
+the top (4 threads each). The port failed one check and the two that follow from it:
+
+.. code-block:: text
+
+   FAIL  power   fail period/scan_clk: the workload test=workload runs scan_clk at 0.941 ns, and the
+                 mode func signs it off at 10 ns; pass the bench that period in power.workload
+   ERROR ir      the workload's power is not known
+   FAIL  record  1 recorded figures were not measured: power_mw
+
+The top feeds each port's ``scan_clk`` pin from its core clock root, so in functional mode the pin runs
+at the core period; the port's functional constraints now say so (commit 16802a1). The top's run was
+stopped during drc, after every other check but levels and record had passed except one:
+
+.. code-block:: text
+
+   OPEN  sdc     fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 13 more: [0, 0] ns
+                 against the mean clock arrival at SS (max above 0)
+
+The scan pins now have 10% of the core period outside the block each way in functional mode (commit
+067494f); with no outside delay their paths had had 150 ps (scan_in) and 345 ps (scan_out) of setup
+slack at SS.
+
+Both levels were built again from commit 067494f (route-port-2 and route-top-8 in ``runs/runs.csv``).
+The port's whole run (``build/signoff/channel_port``, 4 threads) signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS channel_port
+   figures: setup_slack_ns=0.015176 hold_slack_ns=0.005053 cell_area_um2=2611.0 power_mw=2.9493
+            ir_drop_pct=0.112 utilisation_pct=64.7 drc_violations=0 router_violations=0
+
+The top's whole run with ``--record`` (8 threads, 67 minutes) passed every check but two, which
+failed only because their rows in ``signoff/pending`` no longer matched a failure:
+
+.. code-block:: text
+
+   FAIL  sdc     30 of 31 items passed
+                 fail pending/*: nothing fails under the pending row honolulu_tme:sdc: remove the row
+   FAIL  levels  1 of 2 items passed
+                 fail pending/*: nothing fails under the pending row honolulu_tme:levels: remove the row
+   figures: setup_slack_ns=0.035335 hold_slack_ns=0.004599 cell_area_um2=9256 power_mw=204.78
+   SIGNOFF FAIL honolulu_tme (not signed off): 27 passed; failed: sdc, levels
+
+The rows were removed and the top's run repeated on the same layout (below). The top's power now
+counts each port at the 2.949 mW of the port's own run, where the earlier run counted the ports at
+nothing, so it rose from 180.4 to 204.8 mW; it rests on the SRAMs' stated power and is an estimate.
