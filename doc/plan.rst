@@ -352,6 +352,12 @@ ports' pins with the insertion that their timing views give, and the rest of the
 top's own tree. The root muxes are never copied by the tree builder, because the shift constraints find
 each tree by its mux.
 
+The channel budgets count from the mean ``clk_chN`` arrival at the registers that each channel meets,
+and all of those stand inside the port. The port's timing views therefore count their ``clk_ch`` arcs
+from the mean arrival at the port's registers, not from its clock pin, so that the top, which has no
+``clk_chN`` register, times the channel pins against the same point. Their ``clk_core`` arcs keep the
+port's tree, against which the top balances its own.
+
 Resets
 ------
 

@@ -2,7 +2,7 @@ Hold summary
 ============
 
 Worst hold slack and hold buffers by path class, per level, mode and corner, from ``make own-checks``
-on the routed port (layout of commit 16802a1) and the routed top (layout of commit 067494f), each level
+on the routed port and the routed top, both built from commit 067494f, each level
 timed alone with the parasitics that sign-off extracted. A path counts as scan when it ends on SI or a
 lockup, as macro when it ends on an SRAM pin, and as boundary when it starts or ends at a level's port
 or a port instance's pin. A path may fall in several classes, and each buffer counts once in a class.
