@@ -129,6 +129,8 @@ endif
 # databases come from the flow's final stage. The project's own checks, the scan shift simulations and
 # the shift-cut proofs follow, each with its bad case, and every step runs even when one before it fails.
 # SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
+# The steps after the two runs take the layouts as they stand (FLOW_STAGES empty): asking the flow again
+# would merge the port's GDS anew, and the top's run would then find no port run on that GDS.
 SIGNOFF_FLAGS ?=
 ifneq ($(wildcard scripts/signoff/checks.mk),)
 include scripts/signoff/checks.mk
@@ -145,7 +147,7 @@ signoff: $(BUILD)/channel_port/results/6_final.def $(PORT_ABSTRACT_FILES) $(BUIL
 	failed=""; \
 	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/channel_port,$(SIGNOFF_FLAGS)) || failed="$$failed channel_port"; \
 	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme,$(SIGNOFF_FLAGS)) || failed="$$failed honolulu_tme"; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory FLOW_STAGES= $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "ALL SIGN-OFF STEPS PASSED"
 
 # PLACED DESIGN GATE

@@ -28,7 +28,9 @@ endef
 # NETLIST INTO THE FLOW
 # The netlist comes from our own synthesis, so the flow's synthesis step only reads it into a database.
 # A new netlist or SDC reruns every stage. The flow itself decides which later stages a changed script
-# or setting reruns, so it is asked every time.
+# or setting reruns, so it is asked every time, unless FLOW_STAGES is set empty. Asked again, the flow
+# merges a finished level's GDS anew, with a new date in it.
+FLOW_STAGES ?= flow-stages
 .PHONY: flow-stages
 define level_rules
 $(call flow_results,$(1))/1_synth.odb: $(SYNTH_NETLIST_$(1)) $(FLOW_SDC_$(1))
@@ -37,16 +39,16 @@ $(call flow_results,$(1))/1_synth.odb: $(SYNTH_NETLIST_$(1)) $(FLOW_SDC_$(1))
 	cp $(FLOW_SDC_$(1)) $(call flow_results,$(1))/1_2_yosys.sdc
 	$(call flow_make,$(1),do-1_synth)
 
-$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/1_synth.odb flow-stages
+$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/1_synth.odb $(FLOW_STAGES)
 	$(call flow_make,$(1),place)
 
-$(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_place.odb flow-stages
+$(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_place.odb $(FLOW_STAGES)
 	$(call flow_make,$(1),cts)
 
-$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/4_cts.odb flow-stages
+$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/4_cts.odb $(FLOW_STAGES)
 	$(call flow_make,$(1),route)
 
-$(call flow_results,$(1))/6_final.def: $(call flow_results,$(1))/5_route.odb flow-stages
+$(call flow_results,$(1))/6_final.def: $(call flow_results,$(1))/5_route.odb $(FLOW_STAGES)
 	$(call flow_make,$(1),finish)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
@@ -88,7 +90,7 @@ grt-top: $(call flow_results,honolulu_tme)/5_1_grt.odb
 route-top: $(call flow_results,honolulu_tme)/5_route.odb
 final-top: $(call flow_results,honolulu_tme)/6_final.def
 
-$(call flow_results,honolulu_tme)/5_1_grt.odb: $(call flow_results,honolulu_tme)/4_cts.odb flow-stages
+$(call flow_results,honolulu_tme)/5_1_grt.odb: $(call flow_results,honolulu_tme)/4_cts.odb $(FLOW_STAGES)
 	$(call flow_make,honolulu_tme,grt)
 
 $(call flow_results,honolulu_tme)/1_synth.odb: $(PORT_ABSTRACT_FILES) $(SRAM_LIBERTY_FILES)
