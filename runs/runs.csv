@@ -31,3 +31,6 @@ signoff-top-3,2026-12-25,d55e054,honolulu_tme,signoff,,,,,0,,,working tree after
 route-top-7,2026-12-25,16f4caa,honolulu_tme,GDS,37.8,0.0,,441,,,,fresh build; port views with clk_ch arcs counted from the mean register arrival (b44acde); hold buffers 1138 after the tree + 2396 after global routing + 270 after detailed routing; flat timing on this layout: func SS setup +46.5 ps and FF hold +5.8 ps; port sign-off failed power (scan_clk pin read against the shift period) and so ir and record; top sign-off stopped during drc after every other check but levels and record had ended: all passed but sdc (scan budget of 0 ns in func mode)
 route-port-2,2026-12-25,16802a1,channel_port,GDS,15.0,0.0,,10,,,,port func SDC with scan_clk at the core period; 2176 + 492 hold buffers; overflow is the tracks over the adjusted capacity in the first global route
 route-top-8,2026-12-25,067494f,honolulu_tme,GDS,7.9,0.0,,416,,,,scan pins 94.1 ps outside the block in func mode; routed port of route-port-2; hold buffers 1175 + 2467 + 365
+signoff-port-2,2026-12-25,067494f,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS; 4 threads; power 2.949 mW; utilization 64.7%; build/signoff/channel_port
+signoff-top-4,2026-12-25,067494f,honolulu_tme,signoff,35.3,0.0,4.6,,0,9256,69718,--record; 8 threads; failed only sdc and levels on their stale pending rows; power 204.78 mW with the ports at their own run's power
+signoff-top-5,2026-12-25,067494f,honolulu_tme,signoff,35.3,0.0,4.6,,0,9256,69718,rows removed; failed levels (the port's GDS merged again after the port's run) and record (power 181.18 mW without the ports)

@@ -125,3 +125,23 @@ failed only because their rows in ``signoff/pending`` no longer matched a failur
 The rows were removed and the top's run repeated on the same layout (below). The top's power now
 counts each port at the 2.949 mW of the port's own run, where the earlier run counted the ports at
 nothing, so it rose from 180.4 to 204.8 mW; it rests on the SRAMs' stated power and is an estimate.
+
+The repeated run (8 threads, 58 minutes, same layout, the two rows removed) reported:
+
+.. code-block:: text
+
+   PASS  sdc          30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+         fail channel_port: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       16 of 17 items passed
+         fail power_mw: 181.18, recorded as 204.78 (within 4.1)
+   figures: setup_slack_ns=0.035335 hold_slack_ns=0.004599 cell_area_um2=9256 power_mw=181.18
+   SIGNOFF FAIL honolulu_tme (not signed off): 28 passed; failed: levels, record
+
+Between the two top runs, the own checks, scan simulations and proofs of ``make signoff`` had asked the
+flow for the final layouts again, and the flow had merged the port's GDS anew, with a new date in it,
+after the port's run had judged it. Without a port run on that GDS, the ports counted at no power,
+which moved the power figure. The steps after the sign-off runs now leave the finished stages alone
+(commit 7ae8c51). Both runs have not been repeated since, and the two checks stand in
+``signoff/pending``.
