@@ -34,3 +34,5 @@ route-top-8,2026-12-25,067494f,honolulu_tme,GDS,7.9,0.0,,416,,,,scan pins 94.1 p
 signoff-port-2,2026-12-25,067494f,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS; 4 threads; power 2.949 mW; utilization 64.7%; build/signoff/channel_port
 signoff-top-4,2026-12-25,067494f,honolulu_tme,signoff,35.3,0.0,4.6,,0,9256,69718,--record; 8 threads; failed only sdc and levels on their stale pending rows; power 204.78 mW with the ports at their own run's power
 signoff-top-5,2026-12-25,067494f,honolulu_tme,signoff,35.3,0.0,4.6,,0,9256,69718,rows removed; failed levels (the port's GDS merged again after the port's run) and record (power 181.18 mW without the ports)
+signoff-port-3,2026-12-25,067494f,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS on the GDS as merged again; 8 threads
+signoff-top-6,2026-12-25,067494f,honolulu_tme,signoff,35.3,0.0,4.6,,0,9256,69718,SIGNOFF PASS; 8 threads; levels and record pass; power 204.78 mW

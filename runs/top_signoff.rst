@@ -145,3 +145,22 @@ after the port's run had judged it. Without a port run on that GDS, the ports co
 which moved the power figure. The steps after the sign-off runs now leave the finished stages alone
 (commit 7ae8c51). Both runs have not been repeated since, and the two checks stand in
 ``signoff/pending``.
+
+Both runs were then repeated on the layouts as they stood, the port first (8 threads each), with the
+levels and record rows removed:
+
+.. code-block:: text
+
+   SIGNOFF PASS channel_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  power        13 of 13 items passed
+         note: each channel_port counts with the 2.949 mW of its own run
+   PASS  sdc          30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   figures: setup_slack_ns=0.035335 hold_slack_ns=0.004599 cell_area_um2=9256 power_mw=204.78
+   SIGNOFF PASS honolulu_tme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top signs off on the layout built from commit 067494f (``build/signoff/honolulu_tme``). The own
+checks of ``make signoff`` had passed on the same layout before these runs; the whole of ``make
+signoff`` has not been run in one go since commit 7ae8c51.
