@@ -139,7 +139,7 @@ ifneq ($(wildcard tests/scan/scan.mk),)
 include tests/scan/scan.mk
 endif
 
-SIGNOFF_STEPS := own-checks own-checks-bad scan-sim-port scan-sim-top scan-sim-bad prove-shift-cuts \
+SIGNOFF_STEPS := own-checks own-checks-bad scan-sim-port scan-sim-top scan-sim-bad scan-length-bad prove-shift-cuts \
 	prove-shift-cuts-top prove-shift-cuts-bad
 
 .PHONY: signoff
@@ -209,4 +209,4 @@ prove-shift-cuts-bad: $(BUILD)/channel_port/results/6_final.def
 .PHONY: ci
 ci: bench coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
-	prove-shift-cuts-bad scan-sim-port scan-sim-bad
+	prove-shift-cuts-bad scan-sim-port scan-sim-bad scan-length-bad

@@ -90,8 +90,10 @@ now carries, and the test or run that covers it. Later faults are added at the e
    * - R11
      - Eight top chains of at most 2,500 flops hold 20,000 flops, but the ports hold about 31,000.
      - medium
-     - 16 top chains, each threading two port chains and a share of the top's flops.
-     - scan shift simulation; floorplan and scan check
+     - 16 top chains, each threading two port chains and a share of the top's flops. The first
+       full layout counted 4,981 scan flops a port, so two port chains held 2,491: the top now has
+       32 chains, each threading one port chain (Honolulu-TME plan, Scan).
+     - scan shift simulation and its chain length bound; floorplan and scan check
    * - C1
      - Displaced units form a ring of three in one set (A1 with B1, then A2 with A1). No two units hold
        each other's frames, and swapping any pair home leaves two units on one frame.

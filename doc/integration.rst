@@ -80,7 +80,7 @@ Every reset is active low, asserts asynchronously and must stay low for the leng
 interface's table of resets gives. The block synchronizes each reset in every domain that it resets.
 
 In scan shift, ``test_mode`` and ``scan_en`` are held at 1 and ``scan_clk`` runs at up to 100 MHz.
-There are 16 chains from ``scan_in[K]`` to ``scan_out[K]``. The ASAP7 scan flop has an inverted output
+There are 32 chains from ``scan_in[K]`` to ``scan_out[K]``, none over 2,500 flops. The ASAP7 scan flop has an inverted output
 only, so a chain inverts a bit once for every flop on it; ``build/honolulu_tme/results/scan_chains.txt``
 lists each chain's flops and lockup latches in order, and its length. In functional mode both pins are
 held at 0.

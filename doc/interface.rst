@@ -217,11 +217,11 @@ Test
      - selects scan input at every scan flop and enables every clock gate
    * - ``scan_in``
      - in
-     - 16
+     - 32
      - chain inputs
    * - ``scan_out``
      - out
-     - 16
+     - 32
      - chain outputs, driven low until the chains are stitched
 
 Registers

@@ -388,9 +388,12 @@ output of the core root mux, and after the tree each is joined to the net of its
 pin. Both trees of every port then start where the port's timing views expect in shift as in
 functional mode, and the top's tree balances them against the top's flops. Each port has 4 chains that begin and end on its
 ``clk_core`` flops, with a lockup latch (DLLx1) at every crossing between its ``clk_core`` and
-``clk_ch`` trees. The top has 16 chains, each threading two port chains and a share of the top's flops.
-With 4,981 scan flops in each port and about 11,050 in the top, each chain holds about 3,180 flops, so
-the review's bound of 2,500 a chain can't be met with 16 chains. No chain ends on a synchronizer's first stage. Flops are swapped for scan flops
+``clk_ch`` trees. The top has 32 chains, each threading one port chain and a share of the top's flops,
+so that no chain holds more than 2,500 flops (Honolulu-TME design review, R11). The review's 16 chains,
+each threading two port chains, were sized for about 31,000 port flops. With 4,981 scan flops in each
+port, two port chains alone hold 2,491, and the 50,897 scan flops of the ports and the top need at least
+21 chains. 32 is the next count that shares the ports' 32 chains out evenly, and each chain then holds
+about 1,590 flops. No chain ends on a synchronizer's first stage. Flops are swapped for scan flops
 after the floorplan, and chains are stitched by location after a first global placement. Until then
 ``scan_out`` is tied low.
 

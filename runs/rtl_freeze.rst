@@ -26,3 +26,16 @@ At the freeze the testbench passes every run at both levels (swap 4,447 cycles, 
 cycles), coverage is 100% of lines and branches in the port and 99.9% and 99.6% in the top, and the
 mutant draws catch 29 of 30 at each level (20 of 20 and 18 of 20 in control logic). CI runs the
 coverage check on both levels from this commit on (``make coverage``).
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The top's ``scan_in`` and ``scan_out`` are 32 bits wide, for 32 chains that each thread one
+       port chain.
+     - The chain lengths of the layout built from 067494f (``tests/scan/chain_lengths.py`` on its chain
+       orders) gave 3,180 to 3,182 flops on each of the 16 chains, against the bound of 2,500 (Honolulu-TME
+       design review, R11): two port chains held 2,491 of them.

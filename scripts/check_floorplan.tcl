@@ -113,7 +113,7 @@ check [expr { [dict size $high_supply] == 0 }] "no supply wire above $top_layer 
 # SCAN
 check [expr { [llength $plain_flops] == 0 && $flops > 0 }] \
   "every flop is a scan flop: $flops SDFH, [llength $plain_flops] plain [lrange $plain_flops 0 2]"
-set chain_count [expr { $design == "channel_port" ? 4 : 16 }]
+set chain_count [expr { $design == "channel_port" ? 4 : 32 }]
 set stitched 0
 foreach bterm [$block getBTerms] {
   if { [regexp {^scan_out} [$bterm getName]] && [$bterm getNet] != "NULL" } {

@@ -61,7 +61,7 @@ module top_bench;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [15:0]  scan_out;
+  logic [31:0]  scan_out;
 
   // CHANNELS
   // Each controller takes every request and write beat and returns no read data, which only migration
@@ -100,7 +100,7 @@ module top_bench;
     .rst_ch5_n      (rst_ch_n[5]),
     .rst_ch6_n      (rst_ch_n[6]),
     .rst_ch7_n      (rst_ch_n[7]),
-    .scan_in        (16'h0000),
+    .scan_in        (32'h0000_0000),
     .scan_out       (scan_out),
     .host_req_valid (host_req_valid),
     .host_req_ready (host_req_ready),

@@ -25,6 +25,7 @@ parser = argparse.ArgumentParser(description="Scan flops on each chain, counted 
 parser.add_argument("chains", help="chain order of the level")
 parser.add_argument("output", help="lengths, one line a chain")
 parser.add_argument("--partition", help="chain order of the partition placed in the level")
+parser.add_argument("--limit", type=int, help="most scan flops that a chain may hold")
 arguments = parser.parse_args()
 
 chains = read_chains(arguments.chains)
@@ -47,3 +48,9 @@ print(f"longest chain {max(lengths)} flops, shortest {min(lengths)}")
 
 with open(arguments.output, "w") as output:
     output.write("".join(f"{length}\n" for length in lengths))
+
+if arguments.limit is not None:
+    over = [index for index, length in enumerate(lengths) if length > arguments.limit]
+    if over:
+        raise SystemExit(f"FAIL {len(over)} chains hold more than {arguments.limit} flops, the longest {max(lengths)}")
+    print(f"PASS every chain holds at most {arguments.limit} flops")

@@ -36,13 +36,24 @@ $(SCAN_BUILD)/cells.f: tests/scan/scan.mk
 		$(SCAN_BUILD)/cells/$(firstword $(subst _, ,$(group)))_$(flavour).v)) > $@
 
 # CHAIN LENGTHS
+# No chain may hold more than 2,500 scan flops (the design review, R11), counted through the partitions.
+SCAN_CHAIN_LIMIT := 2500
+
 $(SCAN_BUILD)/port_lengths.txt: $(SCAN_PORT_CHAINS) tests/scan/chain_lengths.py
 	mkdir -p $(@D)
-	python3 tests/scan/chain_lengths.py $(SCAN_PORT_CHAINS) $@ | tee $(SCAN_BUILD)/port_lengths.log
+	python3 tests/scan/chain_lengths.py $(SCAN_PORT_CHAINS) $@ --limit $(SCAN_CHAIN_LIMIT) 2>&1 | tee $(SCAN_BUILD)/port_lengths.log
 
 $(SCAN_BUILD)/top_lengths.txt: $(SCAN_TOP_CHAINS) $(SCAN_PORT_CHAINS) tests/scan/chain_lengths.py
 	mkdir -p $(@D)
-	python3 tests/scan/chain_lengths.py $(SCAN_TOP_CHAINS) $@ --partition $(SCAN_PORT_CHAINS) | tee $(SCAN_BUILD)/top_lengths.log
+	python3 tests/scan/chain_lengths.py $(SCAN_TOP_CHAINS) $@ --partition $(SCAN_PORT_CHAINS) --limit $(SCAN_CHAIN_LIMIT) 2>&1 | tee $(SCAN_BUILD)/top_lengths.log
+
+# The bound must refuse the port's own chains when it is set below their length.
+.PHONY: scan-length-bad
+scan-length-bad: $(SCAN_PORT_CHAINS) tests/scan/chain_lengths.py
+	mkdir -p $(SCAN_BUILD)/bad
+	! python3 tests/scan/chain_lengths.py $(SCAN_PORT_CHAINS) $(SCAN_BUILD)/bad/short_lengths.txt --limit 1000 \
+		> $(SCAN_BUILD)/bad/short_lengths.log 2>&1
+	grep -q '^FAIL 4 chains hold more than 1000 flops' $(SCAN_BUILD)/bad/short_lengths.log
 
 # BROKEN CHAIN
 # A copy of the port netlist whose chain 1 is cut in the middle, with that flop's SI tied low.

@@ -6,10 +6,10 @@ module top_bench;
   logic        scan_clk;
   logic        scan_en;
   logic        test_mode;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
 
-  scan_shift #(.CHAINS(16)) u_shift (.*);
+  scan_shift #(.CHAINS(32)) u_shift (.*);
 
   // The functional clocks stand still and the resets are held, since every flop takes scan_clk and SI.
   honolulu_tme u_top (
