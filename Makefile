@@ -140,7 +140,7 @@ include tests/scan/scan.mk
 endif
 
 SIGNOFF_STEPS := own-checks own-checks-bad scan-sim-port scan-sim-top scan-sim-bad scan-length-bad prove-shift-cuts \
-	prove-shift-cuts-top prove-shift-cuts-bad
+	prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad prove-func-cuts prove-func-cuts-top prove-func-cuts-bad
 
 .PHONY: signoff
 signoff: $(BUILD)/channel_port/results/6_final.def $(PORT_ABSTRACT_FILES) $(BUILD)/honolulu_tme/results/6_final.def
@@ -183,21 +183,31 @@ check-floorplan-bad:
 	grep -q "missed" $(BUILD)/checks/check_floorplan_bad.log
 
 # SHIFT-MODE CUTS
-# The shift constraints cut the functional D pins of scan flops. The proof shows on a level's final netlist
-# that every scan flop takes SI alone in shift, and must fail on a copy with one SE pin tied low.
-# $(1) level, $(2) netlist, $(3) log, $(4) macro libraries
+# The shift constraints cut the functional D pins of scan flops, and at the top the ports' pins. The proof
+# shows on a level's final netlist that every scan flop takes SI alone in shift and every clock gate is
+# held open, and at the top that the ports' outputs reach only D pins and gate enables. It must fail on a
+# copy with one SE pin tied low, and on a top with a port output on an SRAM's write enable.
+# $(1) level, $(2) netlist, $(3) log, $(4) macro libraries, $(5) partition cells
 define prove_shift_cuts
 mkdir -p $(dir $(3)) && LIB_FILES="$(PLACED_LIBS) $(4)" NETLIST=$(2) DESIGN=$(1) SHIFT_SDC=constraints/$(1).shift.sdc \
+	$(if $(5),PARTITIONS="$(5)" PARTITION_PINS="core_*") \
 	$(ROUTER) -no_init -no_splash -exit scripts/proofs/shift_selects_scan.tcl > $(3) 2>&1 && \
 	grep -q "^SHIFT CUT PROOF PASSED" $(3)
 endef
 
-.PHONY: prove-shift-cuts prove-shift-cuts-top prove-shift-cuts-bad
+.PHONY: prove-shift-cuts prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad
 prove-shift-cuts-top: $(BUILD)/honolulu_tme/results/6_final.def
-	$(call prove_shift_cuts,honolulu_tme,$(BUILD)/honolulu_tme/results/6_final.v,$(BUILD)/proofs/shift_honolulu_tme.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib)
+	$(call prove_shift_cuts,honolulu_tme,$(BUILD)/honolulu_tme/results/6_final.v,$(BUILD)/proofs/shift_honolulu_tme.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib,channel_port)
 
 prove-shift-cuts: $(BUILD)/channel_port/results/6_final.def
 	$(call prove_shift_cuts,channel_port,$(BUILD)/channel_port/results/6_final.v,$(BUILD)/proofs/shift_channel_port.log)
+
+# At the top, a port output that reaches an SRAM's write enable must fail the partition boundary check.
+prove-shift-cuts-top-bad: $(BUILD)/honolulu_tme/results/6_final.def
+	mkdir -p $(BUILD)/proofs
+	python3 tests/cases/shift_proof_bad/port_to_sram.py $(BUILD)/honolulu_tme/results/6_final.v $(BUILD)/proofs/shift_top_bad.v
+	! ( $(call prove_shift_cuts,honolulu_tme,$(BUILD)/proofs/shift_top_bad.v,$(BUILD)/proofs/shift_top_bad.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib,channel_port) )
+	grep -q "^FAIL .* reaches .*/we_in of fakeram" $(BUILD)/proofs/shift_top_bad.log
 
 prove-shift-cuts-bad: $(BUILD)/channel_port/results/6_final.def
 	mkdir -p $(BUILD)/proofs
@@ -205,8 +215,32 @@ prove-shift-cuts-bad: $(BUILD)/channel_port/results/6_final.def
 	! ( $(call prove_shift_cuts,channel_port,$(BUILD)/proofs/shift_bad.v,$(BUILD)/proofs/shift_bad.log) )
 	grep -q "^FAIL .*/SE is 0 in shift" $(BUILD)/proofs/shift_bad.log
 
+# FUNCTIONAL-MODE CUTS
+# The functional constraints cut hold from the lockup latches. The proof shows on a level's final netlist
+# that every scan flop takes D alone in functional mode and that the lockups and the level's scan inputs
+# reach only SI pins and partitions' scan inputs, and must fail on a copy with one SE pin tied high.
+# $(1) level, $(2) netlist, $(3) log, $(4) macro and partition libraries, $(5) partition cells
+define prove_func_cuts
+mkdir -p $(dir $(3)) && LIB_FILES="$(PLACED_LIBS) $(4)" NETLIST=$(2) DESIGN=$(1) FUNC_SDC=constraints/$(1).func.sdc \
+	PARTITIONS="$(5)" $(ROUTER) -no_init -no_splash -exit scripts/proofs/func_ignores_scan.tcl > $(3) 2>&1 && \
+	grep -q "^FUNCTIONAL CUT PROOF PASSED" $(3)
+endef
+
+.PHONY: prove-func-cuts prove-func-cuts-top prove-func-cuts-bad
+prove-func-cuts-top: $(BUILD)/honolulu_tme/results/6_final.def
+	$(call prove_func_cuts,honolulu_tme,$(BUILD)/honolulu_tme/results/6_final.v,$(BUILD)/proofs/func_honolulu_tme.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib,channel_port)
+
+prove-func-cuts: $(BUILD)/channel_port/results/6_final.def
+	$(call prove_func_cuts,channel_port,$(BUILD)/channel_port/results/6_final.v,$(BUILD)/proofs/func_channel_port.log)
+
+prove-func-cuts-bad: $(BUILD)/channel_port/results/6_final.def
+	mkdir -p $(BUILD)/proofs
+	python3 tests/cases/func_proof_bad/tie_enable_high.py $(BUILD)/channel_port/results/6_final.v $(BUILD)/proofs/func_bad.v
+	! ( $(call prove_func_cuts,channel_port,$(BUILD)/proofs/func_bad.v,$(BUILD)/proofs/func_bad.log) )
+	grep -q "^FAIL .*/SE is 1 in functional mode" $(BUILD)/proofs/func_bad.log
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: bench coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
-	prove-shift-cuts-bad scan-sim-port scan-sim-bad scan-length-bad
+	prove-shift-cuts-bad prove-func-cuts prove-func-cuts-bad scan-sim-port scan-sim-bad scan-length-bad

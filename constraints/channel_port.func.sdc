@@ -77,8 +77,10 @@ set_false_path -hold -from $channel_launched -to [get_clocks clk_core] ;# synchr
 # SCAN CHAINS
 # Where a chain passes between the trees it goes through a lockup latch, which the launching tree clocks,
 # and the latch and the scan input beyond it form a crossing that scan_en never selects in this mode. The
-# path is bounded like the other crossings. The latches come with the chains, after placement, so the
-# section acts only once they are there.
+# path is bounded like the other crossings. That every scan flop takes D alone here, and that the latches
+# reach only SI pins, is proved on the final netlist by scripts/proofs/func_ignores_scan.tcl (make
+# prove-func-cuts). The latches come with the chains, after placement, so the section acts only once they
+# are there.
 set lockups [get_cells -quiet -filter "ref_name =~ DLLx*" *]
 if {[llength $lockups]} {
     set_max_delay 941 -ignore_clock_latency -from $lockups -to [get_clocks {clk_core clk_ch}]

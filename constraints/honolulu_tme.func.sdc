@@ -101,10 +101,12 @@ set_max_delay 941 -ignore_clock_latency -from $core_launched -to [get_clocks pcl
 set_false_path -hold -from $core_launched -to [get_clocks pclk] ;# synchronized toggle, held words
 
 # SCAN CHAINS
-# Where a chain passes between the core and APB trees it goes through a lockup latch, which the launching
-# tree clocks, and the latch and the scan input beyond it form a crossing that scan_en never selects in
-# this mode. The path is bounded like the other crossings. The latches come with the chains, after
-# placement, so the section acts only once they are there.
+# Where a chain passes between the core and APB trees, or out of a port, it goes through a lockup latch,
+# which the launching tree clocks, and the latch and the scan input beyond it form a path that scan_en
+# never selects in this mode. The path is bounded like the other crossings. That every scan flop takes D
+# alone here, and that the latches reach only SI pins and the ports' scan inputs, is proved on the final
+# netlists by scripts/proofs/func_ignores_scan.tcl (make prove-func-cuts-top and prove-func-cuts). The
+# latches come with the chains, after placement, so the section acts only once they are there.
 set lockups [get_cells -quiet -filter "ref_name =~ DLLx*" *]
 if {[llength $lockups]} {
     set_max_delay 941 -ignore_clock_latency -from $lockups -to [get_clocks {clk_core pclk}]

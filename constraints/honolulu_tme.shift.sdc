@@ -96,6 +96,8 @@ set_false_path -from $apb_tree -to [data_pins $core_tree] ;# scan_en holds SI se
 set_false_path -from $core_tree -to [data_pins $apb_tree] ;# scan_en holds SI selected, D captures nothing
 
 # The ports' core_* registers sit on the ports' own trees in this mode, while their timing views show them
-# on the clk_core pin, which the top's tree drives.
+# on the clk_core pin, which the top's tree drives. The views hold no arc from an input to an output, so
+# these paths end at the ports' registers and clock gates, or start at the top's registers. The same
+# proofs show on both levels that each of those flops takes SI alone and each gate is held open.
 set_false_path -to [get_pins -filter "direction == input" u_port*/core_*] ;# port registers take SI, so their D pins capture nothing
 set_false_path -through [get_pins -filter "direction == output" u_port*/core_*] ;# top registers take SI, so their D pins capture nothing
