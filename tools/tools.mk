@@ -5,6 +5,7 @@ SIMULATOR := poppy
 ROUTER := laypnr
 SIGNOFF := signoff
 THREADS ?= 4
+SIGNOFF_THREADS ?= $(THREADS)
 
 # The stock flow runs on the router in place of openroad, with the netlist of our own synthesis.
 ROUTER_EXE := $(shell command -v $(ROUTER))
@@ -63,7 +64,7 @@ endef
 # SIGN-OFF
 # $(1) configuration, $(2) output folder, $(3) further words
 define run_signoff
-$(SIGNOFF) run $(1) -D build=$(BUILD) -j $(THREADS) --out $(2) $(3)
+$(SIGNOFF) run $(1) -D build=$(BUILD) -j $(SIGNOFF_THREADS) --out $(2) $(3)
 endef
 
 # NETLIST OF A PLACED DATABASE
