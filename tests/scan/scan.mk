@@ -63,6 +63,13 @@ $(SCAN_BAD_NETLIST): $(SCAN_PORT_NETLIST) $(SCAN_PORT_CHAINS) tests/scan/cut_lin
 	mkdir -p $(@D)
 	python3 tests/scan/cut_link.py $(SCAN_PORT_NETLIST) $(SCAN_PORT_CHAINS) $@ --chain 1
 
+# A copy of the top netlist whose chain 5 is cut among the top's own flops.
+SCAN_TOP_BAD_NETLIST := $(SCAN_BUILD)/top_bad/honolulu_tme.v
+
+$(SCAN_TOP_BAD_NETLIST): $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) tests/scan/cut_link.py
+	mkdir -p $(@D)
+	python3 tests/scan/cut_link.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $@ --chain 5
+
 # RUNS
 # The simulator's own command comes from the tool include.
 scan_simulator = $(if $(value simulate_netlist),,$(error simulate_netlist, which runs the simulator, is not defined))
@@ -73,7 +80,7 @@ mkdir -p $(1)
 printf '%s\n' $$(cat $(SCAN_BUILD)/cells.f) $(2) $(SCAN_BENCH) tests/scan/$(3).sv > $(1)/files.f
 endef
 
-.PHONY: scan-sim-port scan-sim-top scan-sim-bad
+.PHONY: scan-sim-port scan-sim-top scan-sim-bad scan-sim-top-bad
 scan-sim-port: $(SCAN_BUILD)/cells.f $(SCAN_PORT_NETLIST) $(SCAN_BUILD)/port_lengths.txt $(SCAN_BENCH) tests/scan/port_bench.sv
 	$(scan_simulator)
 	$(call scan_file_list,$(SCAN_BUILD)/port,$(SCAN_PORT_NETLIST),port_bench)
@@ -98,3 +105,11 @@ scan-sim-bad: $(SCAN_BUILD)/cells.f $(SCAN_BAD_NETLIST) $(SCAN_BUILD)/port_lengt
 	grep '^chain\|SCAN SHIFT' $(SCAN_BUILD)/bad/shift.log
 	grep -q '^chain 1: .* FAIL$$' $(SCAN_BUILD)/bad/shift.log
 	grep -q 'SCAN SHIFT FAIL' $(SCAN_BUILD)/bad/shift.log
+
+scan-sim-top-bad: $(SCAN_BUILD)/cells.f $(SCAN_PORT_NETLIST) $(SCAN_TOP_BAD_NETLIST) $(SCAN_BUILD)/top_lengths.txt $(SCAN_BENCH) tests/scan/top_bench.sv
+	$(scan_simulator)
+	$(call scan_file_list,$(SCAN_BUILD)/top_bad,$(SCAN_SRAM_MODELS) $(SCAN_PORT_NETLIST) $(SCAN_TOP_BAD_NETLIST),top_bench)
+	! $(call simulate_netlist,$(SCAN_BUILD)/top_bad/files.f,top_bench,+chain_lengths=$(SCAN_BUILD)/top_lengths.txt,$(SCAN_BUILD)/top_bad/shift.log,1800)
+	grep '^chain\|SCAN SHIFT' $(SCAN_BUILD)/top_bad/shift.log
+	grep -q '^chain 5: .* FAIL$$' $(SCAN_BUILD)/top_bad/shift.log
+	grep -q 'SCAN SHIFT FAIL' $(SCAN_BUILD)/top_bad/shift.log
