@@ -114,21 +114,43 @@ check [expr { [dict size $high_supply] == 0 }] "no supply wire above $top_layer 
 check [expr { [llength $plain_flops] == 0 && $flops > 0 }] \
   "every flop is a scan flop: $flops SDFH, [llength $plain_flops] plain [lrange $plain_flops 0 2]"
 set chain_count [expr { $design == "channel_port" ? 4 : 32 }]
+
+# A chain ends on a scan flop's QN, through the buffers and inverters in front of the scan_out pin.
+proc chain_end { net } {
+  while { $net != "NULL" } {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return NULL
+    }
+    set master [[$driver getInst] getMaster]
+    if { [string match SDF* [$master getName]] && [[$driver getMTerm] getName] == "QN" } {
+      return $driver
+    }
+    if { ![regexp {^(BUF|INV|HB)} [$master getName]] } {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+set scan_outputs 0
 set stitched 0
 foreach bterm [$block getBTerms] {
-  if { [regexp {^scan_out} [$bterm getName]] && [$bterm getNet] != "NULL" } {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if { [[$iterm getMTerm] getName] == "QN" } {
-        incr stitched
-      }
+  if { [regexp {^scan_out} [$bterm getName]] } {
+    incr scan_outputs
+    if { [$bterm getNet] != "NULL" && [chain_end [$bterm getNet]] != "NULL" } {
+      incr stitched
     }
   }
 }
-if { $stitched == 0 } {
-  puts "--   scan chains: not stitched yet, so chain count and length are not judged"
-} else {
-  check [expr { $stitched == $chain_count }] "$stitched of $chain_count scan outputs end a chain"
-}
+check [expr { $scan_outputs == $chain_count }] "$scan_outputs scan outputs for $chain_count chains"
+check [expr { $stitched == $chain_count }] "$stitched of $chain_count scan outputs end a chain on a scan flop"
 
 if { $design == "channel_port" } {
   # UTILIZATION
