@@ -36,3 +36,7 @@ signoff-top-4,2026-12-25,067494f,honolulu_tme,signoff,35.3,0.0,4.6,,0,9256,69718
 signoff-top-5,2026-12-25,067494f,honolulu_tme,signoff,35.3,0.0,4.6,,0,9256,69718,rows removed; failed levels (the port's GDS merged again after the port's run) and record (power 181.18 mW without the ports)
 signoff-port-3,2026-12-25,067494f,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS on the GDS as merged again; 8 threads
 signoff-top-6,2026-12-25,067494f,honolulu_tme,signoff,35.3,0.0,4.6,,0,9256,69718,SIGNOFF PASS; 8 threads; levels and record pass; power 204.78 mW
+route-port-3,2026-12-25,827a66e,channel_port,GDS,15.0,0.0,,10,,,,fresh clone built by make signoff; same stage figures as route-port-2 (2176 + 492 hold buffers)
+route-top-9,2026-12-25,827a66e,honolulu_tme,GDS,49.5,0.0,,596,,,,fresh clone built by make signoff; 32 scan chains of 1590 to 1592 flops and 40 lockups; hold buffers 1004 + 2152 + 302
+signoff-port-4,2026-12-25,827a66e,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; power 2.949 mW
+signoff-top-7,2026-12-25,827a66e,honolulu_tme,signoff,54.7,0.0,4.7,,0,9099,68984,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone (87 minutes in all; every own step passed); power 204.8 mW

@@ -164,3 +164,40 @@ levels and record rows removed:
 The top signs off on the layout built from commit 067494f (``build/signoff/honolulu_tme``). The own
 checks of ``make signoff`` had passed on the same layout before these runs; the whole of ``make
 signoff`` has not been run in one go since commit 7ae8c51.
+
+Whole run from a fresh clone, 32 scan chains
+--------------------------------------------
+
+With the top's chains at 32 (``runs/scan_chains.rst``), ``make signoff SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 827a66e with an empty build folder: synthesis,
+both levels to GDS, the sign-off command on the port and then the top, and every own step after them,
+in one go of 87 minutes. It ended with ``ALL SIGN-OFF STEPS PASSED``:
+
+.. code-block:: text
+
+   SIGNOFF PASS channel_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: cell_area_um2=2611 power_mw=2.9493 setup_slack_ns=0.015176 hold_slack_ns=0.005053
+
+   PASS  slack        42 of 42 items passed
+   PASS  sdc          30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 388 of the die's 1936 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: cell_area_um2=9098.6 power_mw=204.8 setup_slack_ns=0.054733 hold_slack_ns=0.004692
+   SIGNOFF PASS honolulu_tme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The port's layout came out as in route-port-2, with the same slack. The top's setup slack rose from
+35.3 to 54.7 ps and its cell area fell from 9,256 to 9,099 um2. The own steps on these layouts: flat
+timing func SS setup +41.6 ps and FF hold +4.6 ps, shift SS hold +35.0 ps and FF hold +4.6 ps;
+``clk_core`` 525.7 ps insertion and 60.5 ps skew at SS, 350.8 ps and 38.6 ps at FF; ``clk_chN`` at
+most 241.2 ps and 8.3 ps at SS; hold buffers 8.5% of the port's cell area and 2.4% of the top's; SLVT
+1.2% and 6.2%; the port at 58.0% placed and channels of 11.99 to 12.00 um; 27 of 27 control outputs
+known after reset; 6 cycles of latency; the scan shift simulations of both levels, the chain length
+bound, and the shift-mode and functional-mode proofs passed, and every bad case failed as it must.
+The scan shift simulation with a cut top chain was run afterwards on the same build, from commit
+f603a69, and failed on chain 5 alone.
+
+Sign-off's exceptions check still lists the functional hold cut from the lockups and the shift cuts
+at the trees and the ports' pins as exceptions inside one clock that it does not prove; the project's
+proofs for them (``scripts/proofs``) ran in this run and passed.
