@@ -55,4 +55,6 @@ holds 765 buffers, where the layout of commit ebfb90c had 3,949: the port's timi
 ``clk_ch`` arcs from the mean register arrival since commit b44acde (``runs/view_reference.rst``), so
 the channel inputs no longer carry the port's tree as hold. With 32 scan chains in place of 16 the top
 has 3,449 hold buffers, where the layout of commit 067494f had 4,007. The top's 1,461 buffers on no
-classed path (97.0 um2) were not traced further.
+classed path (97.0 um2) sit between two standard cells, none of them a scan input, lockup, SRAM or
+port pin, so they lie on the top's internal register paths or inside a longer path of a class; their
+paths were not traced further.
