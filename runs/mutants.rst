@@ -61,3 +61,19 @@ The port's run left its earlier survivor:
 
    survivor 15 (all): rtl/port/gray_pointer.sv:25: u_write_data_fifo.u_write_pointer.shifted_next[0]
      stuck at 0 (Yosys's $add, pin Y, bit 0 of 4)
+
+It is not equivalent, but no test can catch it from what the specification sets. The write-data FIFO
+holds 6 beats, so its Gray write pointer counts 0 to 11. With bit 0 of the shifted index held at 0, an
+odd index is published as the Gray code of the index below it: beats are stored in the right slots,
+but the channel side sees the write index rounded down to even, so a beat that leaves the pointer odd
+stays hidden until the next beat is written. Migration writes bring a port its two beats two core
+cycles apart and a flush clears both pointers, so the FIFO never stalls. On a copy of the RTL with the
+mutant in all eight ports, run in the simulator outside sign-off, ``swap`` carried the same 512 beats a
+port with the same data and order and the same 4,447 cycles; beat 0 reached ``chN_wd`` about 7.2 ns
+after its core-side write against 5.3 ns on average. In ``reset_core`` one port sent two zero filler
+beats where the RTL sent beat 0's data and one filler, which the reset rules allow.
+
+Honolulu-TME interface (Channel N) orders the beats and sends them only after their
+request, but gives no latency for write data, and the plan's latency budget ends at the port FIFO. A
+bound on the time from a beat's core-side write to ``chN_wd`` would have to be set in the interface
+first; it is not, so survivor 15 has no test.
