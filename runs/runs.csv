@@ -40,3 +40,5 @@ route-port-3,2026-12-25,827a66e,channel_port,GDS,15.0,0.0,,10,,,,fresh clone bui
 route-top-9,2026-12-25,827a66e,honolulu_tme,GDS,49.5,0.0,,596,,,,fresh clone built by make signoff; 32 scan chains of 1590 to 1592 flops and 40 lockups; hold buffers 1004 + 2152 + 302
 signoff-port-4,2026-12-25,827a66e,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; power 2.949 mW
 signoff-top-7,2026-12-25,827a66e,honolulu_tme,signoff,54.7,0.0,4.7,,0,9099,68984,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone (87 minutes in all; every own step passed); power 204.8 mW
+signoff-port-5,2026-12-26,5195509,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS; 8 threads; make signoff in a fresh clone; same figures as signoff-port-4
+signoff-top-8,2026-12-26,5195509,honolulu_tme,signoff,54.7,0.0,4.7,,0,9099,68984,SIGNOFF PASS with record compared; 8 threads; make signoff in a fresh clone (97 minutes in all; every own step passed)

@@ -201,3 +201,16 @@ f603a69, and failed on chain 5 alone.
 Sign-off's exceptions check still lists the functional hold cut from the lockups and the shift cuts
 at the trees and the ports' pins as exceptions inside one clock that it does not prove; the project's
 proofs for them (``scripts/proofs``) ran in this run and passed.
+
+Repeated whole run on the final tree
+------------------------------------
+
+``make signoff SIGNOFF_THREADS=8`` ran again in a fresh clone of commit 5195509, which holds the
+testbench check for mutant 111, without ``--record``. It took 97 minutes and ended with ``ALL SIGN-OFF
+STEPS PASSED``, with the same figures as the run above; the record check compared them with
+``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS channel_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS honolulu_tme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
