@@ -44,6 +44,7 @@ export PDN_TCL = $(PROJECT_FLOW)/scripts/top_pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/unloaded_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/placed_reports.tcl
 
 # CLOCK TREE
@@ -89,7 +90,7 @@ endif
 $(RESULTS_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(PROJECT_FLOW)/scripts/top_layout.tcl $(DESIGN_CONFIG)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(PROJECT_FLOW)/scripts/top_layout.tcl $(MACRO_PLACEMENT_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_FLOW)/scripts/top_constraints.tcl \
 	$(PROJECT_FLOW)/scripts/top_reports.tcl $(PROJECT_FLOW)/scripts/top_port_buffers.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(PROJECT_FLOW)/scripts/top_constraints.tcl \
