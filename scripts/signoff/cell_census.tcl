@@ -53,8 +53,8 @@ close $handle
 # HOLD BUFFERS
 # Hold repair names every cell that it inserts by the pattern; all of them must be buffers or delay cells.
 set hold_area 0.0
-set class_area [dict create scan 0.0 macro 0.0 boundary 0.0 other 0.0]
-set class_count [dict create scan 0 macro 0 boundary 0 other 0]
+set class_area [dict create scan 0.0 macro 0.0 boundary 0.0 internal 0.0]
+set class_count [dict create scan 0 macro 0 boundary 0 internal 0]
 foreach inst $hold_cells {
   set cell_size [area [$inst getMaster]]
   set hold_area [expr {$hold_area + $cell_size}]
@@ -72,8 +72,45 @@ puts $handle [format "%-4s %s: %d hold buffers (%s) of %.1f um2 in %.1f um2 of s
 close $handle
 
 set handle [open $results/hold_classes.tsv w]
-foreach class {scan macro boundary other} {
+foreach class {scan macro boundary internal} {
   puts $handle [format "%s\t%d\t%.2f" $class [dict get $class_count $class] [dict get $class_area $class]]
 }
 close $handle
 
+
+# UNLOADED CELLS
+# Every standard cell must drive a load, a port or a block pin from at least one output.
+set unloaded {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set outputs 0
+  set loaded 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      incr loaded
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal]} {
+        incr loaded
+      }
+    }
+  }
+  if {$outputs > 0 && $loaded == 0} {
+    lappend unloaded "[$inst getName] ([$master getName])"
+  }
+}
+set handle [open $results/unloaded.txt w]
+puts $handle [format "%-4s %s: %d cells with no load on any output %s" \
+  [verdict [expr {[llength $unloaded] == 0}]] $level [llength $unloaded] [lrange $unloaded 0 4]]
+close $handle

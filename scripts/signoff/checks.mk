@@ -67,9 +67,9 @@ check_misses = cat $(1) && grep -q '^MISS' $(1)
 session_failed = { echo "session failed, see $(1):"; tail -n 20 $(1); }
 
 .PHONY: own-checks own-checks-bad
-own-checks: own-flat-timing own-clock-trees own-hold-buffers own-slvt own-port-floorplan own-four-state \
+own-checks: own-flat-timing own-clock-trees own-hold-buffers own-slvt own-unloaded own-port-floorplan own-four-state \
 	own-latency own-clock-slew
-own-checks-bad: own-flat-timing-bad own-clock-trees-bad own-hold-buffers-bad own-slvt-bad own-port-floorplan-bad \
+own-checks-bad: own-flat-timing-bad own-clock-trees-bad own-hold-buffers-bad own-slvt-bad own-unloaded-bad own-port-floorplan-bad \
 	own-four-state-bad own-latency-bad own-clock-slew-bad
 
 # FLAT TIMING AND CLOCK TREES
@@ -154,6 +154,10 @@ own-hold-buffers: own-census own-hold-sessions
 own-slvt: own-census
 	@$(call check_verdict,$(CHECKS_OUT)/census/channel_port/slvt.txt $(CHECKS_OUT)/census/honolulu_tme/slvt.txt)
 
+.PHONY: own-unloaded own-unloaded-bad
+own-unloaded: own-census
+	@$(call check_verdict,$(CHECKS_OUT)/census/channel_port/unloaded.txt $(CHECKS_OUT)/census/honolulu_tme/unloaded.txt)
+
 # The bad layouts are edited copies of the port's, in the check folder.
 # $(1) case
 define edited_port
@@ -172,6 +176,11 @@ own-slvt-bad:
 	$(call edited_port,slvt_bad)
 	$(call census_session,$(CHECKS_OUT)/bad/slvt_bad/channel_port.def,$(CHECKS_OUT)/bad/slvt_bad/census)
 	@$(call check_misses,$(CHECKS_OUT)/bad/slvt_bad/census/slvt.txt)
+
+own-unloaded-bad:
+	$(call edited_port,unloaded_bad)
+	$(call census_session,$(CHECKS_OUT)/bad/unloaded_bad/channel_port.def,$(CHECKS_OUT)/bad/unloaded_bad/census)
+	@$(call check_misses,$(CHECKS_OUT)/bad/unloaded_bad/census/unloaded.txt)
 
 # PORT UTILIZATION AND CHANNELS
 # The plan sets the port's outline at 58% utilization of its placed cells, so that figure is judged on
