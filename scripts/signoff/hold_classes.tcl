@@ -1,7 +1,12 @@
 # PATH CLASSES
 # scan: into a scan input or a lockup latch. macro: from or into an SRAM. boundary: from or into a port
-# of the level or a pin of a hardened port. A path in several classes counts in each for slack, and a
-# hold buffer counts once, in the first class of that order.
+# of the level or a pin of a hardened port. internal: between the level's own registers alone. A path in
+# several classes counts in each for slack. A hold buffer counts once, in the first class of that order
+# that its logic cone reaches, traced through combinational cells to registers, blocks and ports.
+
+proc sequential {master} {
+  regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]
+}
 
 proc sink_class {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -11,7 +16,7 @@ proc sink_class {iterm} {
   if {[$master isBlock]} {
     return [expr {[$master getName] eq "channel_port" ? "boundary" : "macro"}]
   }
-  return other
+  return internal
 }
 
 proc driver_class {iterm} {
@@ -19,10 +24,11 @@ proc driver_class {iterm} {
   if {[$master isBlock]} {
     return [expr {[$master getName] eq "channel_port" ? "boundary" : "macro"}]
   }
-  return other
+  return internal
 }
 
-# Follows the chain of hold buffers that holds inst to the cells on either side of it.
+# Walks from inst forward to the register, block and port pins that it reaches through combinational
+# cells, and backward to those that reach it.
 proc buffer_class {inst pattern} {
   set found {}
   set seen [dict create [$inst getName] 1]
@@ -43,40 +49,41 @@ proc buffer_class {inst pattern} {
           continue
         }
         set next [$sink getInst]
-        if {[string match $pattern [$next getName]]} {
-          if {![dict exists $seen [$next getName]]} {
-            dict set seen [$next getName] 1
-            lappend forward $next
-          }
-        } else {
+        set master [$next getMaster]
+        if {[$master isBlock] || [sequential $master]} {
           lappend found [sink_class $sink]
+        } elseif {![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend forward $next
         }
       }
     }
   }
-  set current $inst
-  while {1} {
-    set input [lindex [lmap iterm [$current getITerms] {
-      expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
-    }] 0]
-    if {$input eq ""} {
-      break
-    }
-    set net [$input getNet]
-    if {[llength [$net getBTerms]]} {
-      lappend found boundary
-    }
-    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    if {$driver eq ""} {
-      break
-    }
-    set previous [$driver getInst]
-    if {[string match $pattern [$previous getName]] && ![dict exists $seen [$previous getName]]} {
-      dict set seen [$previous getName] 1
-      set current $previous
-    } else {
-      lappend found [driver_class $driver]
-      break
+  set backward [list $inst]
+  while {[llength $backward]} {
+    set current [lindex $backward 0]
+    set backward [lrange $backward 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} {
+        lappend found boundary
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set previous [$driver getInst]
+        set master [$previous getMaster]
+        if {[$master isBlock] || [sequential $master]} {
+          lappend found [driver_class $driver]
+        } elseif {![dict exists $seen [$previous getName]]} {
+          dict set seen [$previous getName] 1
+          lappend backward $previous
+        }
+      }
     }
   }
   foreach class {scan macro boundary} {
@@ -84,7 +91,7 @@ proc buffer_class {inst pattern} {
       return $class
     }
   }
-  return other
+  return internal
 }
 
 # Start and end pins of each class, for the timer

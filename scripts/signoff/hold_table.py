@@ -36,9 +36,9 @@ for level, mode, corner, path_class, slack, endpoint in rows:
     area_text = "%.2f" % area if area != "" else ""
     print("%-13s %-5s %-6s %-8s %9s %7s %9s  %s" % (level, mode, corner, path_class, slack, count, area_text, endpoint))
 for level in ("channel_port", "honolulu_tme"):
-    if (level, "other") in buffers:
-        count, area = buffers[level, "other"]
-        print("%s: %d hold buffers of %.2f um2 lie on no classed path" % (level, count, area))
+    if (level, "internal") in buffers:
+        count, area = buffers[level, "internal"]
+        print("%s: %d hold buffers of %.2f um2 lie only on paths between the level's own registers" % (level, count, area))
 for path in missing:
     print("MISS no result in %s, whose session failed" % path)
 sys.exit(1 if missing or not rows else 0)
