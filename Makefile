@@ -139,7 +139,8 @@ ifneq ($(wildcard tests/scan/scan.mk),)
 include tests/scan/scan.mk
 endif
 
-SIGNOFF_STEPS := own-checks own-checks-bad scan-sim-port scan-sim-top scan-sim-bad scan-sim-top-bad scan-length-bad prove-shift-cuts \
+SIGNOFF_STEPS := own-checks own-checks-bad check-floorplan-channel_port check-floorplan-honolulu_tme check-floorplan-bad \
+	scan-sim-port scan-sim-top scan-sim-bad scan-sim-top-bad scan-length-bad prove-shift-cuts \
 	prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad prove-func-cuts prove-func-cuts-top prove-func-cuts-bad
 
 .PHONY: signoff
