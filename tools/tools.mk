@@ -113,3 +113,12 @@ endef
 define simulate_rtl
 timeout $(5) $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps $(3) > $(4) 2>&1
 endef
+
+# GATE-LEVEL RTL BENCH
+# An RTL bench on a netlist, four states without the cells' timing. GATE_NETLIST leaves out the bench's
+# probes of inner signals, which a netlist does not keep.
+# $(1) file list, $(2) bench top, $(3) plusargs, $(4) log, $(5) time limit in seconds
+define simulate_netlist_bench
+timeout $(5) $(SIMULATOR) sim -nospecify --threads 2 -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps \
+	+define+GATE_NETLIST $(3) > $(4) 2>&1
+endef
