@@ -294,7 +294,11 @@ module top_bench;
   // flushed; the tag and the edge are noted for every port.
   int write_cycle [int];
   int write_port [int];
+  int table_grants = 0;
 
+  // A netlist keeps none of these inner names, so its runs leave the probes out and can only run the
+  // control test.
+`ifndef GATE_NETLIST
   for (genvar n = 0; n < 8; n++) begin : g_fifo_watch
     always @(posedge clk_core) begin
       if (dut.u_port[n].u_request_fifo.write_store === 1'b1 && dut.u_port[n].u_request_fifo.write_flushed === 1'b0) begin
@@ -305,13 +309,12 @@ module top_bench;
   end
 
   // Table-port grants to the APB side, which hold the front of the pipeline for a cycle
-  int table_grants = 0;
-
   always @(posedge clk_core) begin
     if (dut.apb_tbl_grant === 1'b1) begin
       table_grants++;
     end
   end
+`endif
 
   // REQUESTS
   // One request at a time: valid is raised after an edge and dropped after the accepting edge.
