@@ -252,6 +252,40 @@ own-latency-bad:
 	@! $(call bench_passed,$(CHECKS_OUT)/bad/latency)
 	@grep -q '^MISS' $(CHECKS_OUT)/bad/latency/result.txt
 
+# FOUR-STATE RESET ON THE NETLISTS
+# The control test of the same bench on the sign-off netlists, with the port's netlist in every u_port.
+# The cells come from the kit's models through the scan simulation's list, which adds the LVT and SLVT
+# copies, and the SRAMs from the bench's models. The run starts with every flop and latch unknown.
+NETLIST_CELLS := $(BUILD)/scan/cells.f
+NETLIST_SRAM_MODELS = $(filter tb/models/fakeram%,$(TOP_BENCH_MODELS))
+NETLIST_SIMULATION_SECONDS ?= 600
+
+# $(1) run folder, $(2) top netlist
+define netlist_simulation
+@printf '%s\n' $$(cat $(NETLIST_CELLS)) $(NETLIST_SRAM_MODELS) $(PORT_NETLIST) $(2) scripts/signoff/top_bench.sv > $(1)/files.f
+@echo "simulation +test=control of $(2) with $(PORT_NETLIST), log in $(1)/run.log"
+@$(call simulate_netlist_bench,$(1)/files.f,top_bench,+test=control,$(1)/run.log,$(NETLIST_SIMULATION_SECONDS)) || \
+	$(call session_failed,$(1)/run.log); grep -E '^(ok|MISS) |^ ' $(1)/run.log > $(1)/result.txt; cat $(1)/result.txt
+endef
+
+# The bad netlist is a copy of the top's in which the flop of host_req_ready takes its own QN as data.
+FOUR_STATE_BAD := $(CHECKS_OUT)/bad/four_state_netlist
+
+.PHONY: own-four-state-netlist own-four-state-netlist-bad
+own-four-state-netlist: $(NETLIST_CELLS)
+	@rm -rf $(CHECKS_OUT)/sim/netlist && mkdir -p $(CHECKS_OUT)/sim/netlist
+	$(call netlist_simulation,$(CHECKS_OUT)/sim/netlist,$(TOP_NETLIST))
+	@$(call bench_passed,$(CHECKS_OUT)/sim/netlist)
+
+own-four-state-netlist-bad: $(NETLIST_CELLS)
+	@rm -rf $(FOUR_STATE_BAD) && mkdir -p $(FOUR_STATE_BAD)
+	@python3 tests/cases/four_state_netlist_bad/hold_register.py $(TOP_NETLIST) $(FOUR_STATE_BAD)/honolulu_tme.v \
+		u_front_end.host_req_ready
+	$(call netlist_simulation,$(FOUR_STATE_BAD),$(FOUR_STATE_BAD)/honolulu_tme.v)
+	@! $(call bench_passed,$(FOUR_STATE_BAD))
+	@grep -q '^MISS host_req_ready is unknown' $(FOUR_STATE_BAD)/result.txt
+	@grep -q '^MISS host_req_ready never rose' $(FOUR_STATE_BAD)/result.txt
+
 # CLOCK-PIN SLEW
 # The requirements ask for this measurement only where an SDC sets a clock-path transition limit; each
 # session reports whether its SDC sets one.
