@@ -68,9 +68,9 @@ session_failed = { echo "session failed, see $(1):"; tail -n 20 $(1); }
 
 .PHONY: own-checks own-checks-bad
 own-checks: own-flat-timing own-clock-trees own-hold-buffers own-slvt own-unloaded own-port-floorplan own-four-state \
-	own-latency own-clock-slew
+	own-four-state-netlist own-latency own-clock-slew
 own-checks-bad: own-flat-timing-bad own-clock-trees-bad own-hold-buffers-bad own-slvt-bad own-unloaded-bad own-port-floorplan-bad \
-	own-four-state-bad own-latency-bad own-clock-slew-bad
+	own-four-state-bad own-four-state-netlist-bad own-latency-bad own-clock-slew-bad
 
 # FLAT TIMING AND CLOCK TREES
 # One session for each mode and corner, on the top's netlist with the port's netlist in every copy.
