@@ -122,3 +122,10 @@ define simulate_netlist_bench
 timeout $(5) $(SIMULATOR) sim -nospecify --threads 2 -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps \
 	+define+GATE_NETLIST $(3) > $(4) 2>&1
 endef
+
+# ONE BENCH RUN ON A CASE
+# As the RTL simulation, held to the project's thread count.
+# $(1) file list, $(2) bench top, $(3) plusargs, $(4) log, $(5) time limit in seconds
+define simulate_case
+timeout $(5) $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed 1 --timescale 1ns/1ps $(3) > $(4) 2>&1
+endef
