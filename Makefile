@@ -66,6 +66,31 @@ bench-4state:
 	printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench-4state/files.f
 	$(call simulate_four_state,$(BUILD)/bench-4state/files.f,tb_top,$(BENCH_RUNS),$(BUILD)/bench-4state)
 
+# PROTOCOL CASES ON A WEAKER RULE
+# Each patch gives a copy of the RTL the weaker rule of one row in the design review, and the bench run
+# named with it must fail on it. Rows M2, M3, M6 and M7 have no directed case, and their runs show what
+# the rest of the bench makes of the weaker rule. CASE=NAME runs one of them.
+PROTOCOL_CASES := landing_bad:reset_channel idle_bad:reset_core early_beats_bad:reset_core flag_bypass_bad:copy \
+	offer_mark_bad:copy staging_reuse_bad:copy table_write_bad:home
+CASE ?= $(foreach case,$(PROTOCOL_CASES),$(firstword $(subst :, ,$(case))))
+
+.PHONY: bench-cases-bad
+bench-cases-bad:
+	@failed=""; \
+	for case in $(foreach name,$(CASE),$(filter $(name):%,$(PROTOCOL_CASES))); do \
+	  name=$${case%%:*}; run=$${case#*:}; dir=$(BUILD)/cases/$$name; \
+	  rm -rf $$dir && mkdir -p $$dir/rtl && cp -r rtl/. $$dir/rtl/; \
+	  for patch in tests/cases/$$name/*.patch; do patch -s -d $$dir -p1 < $$patch || exit 1; done; \
+	  printf '%s\n' $(BENCH_FILES) | sed "s#^rtl/#$$dir/rtl/#" > $$dir/files.f; \
+	  $(call simulate_case,$$dir/files.f,tb_top,+test=$$run,$$dir/run.log,900); \
+	  if tail -n 1 $$dir/run.log | grep -qx "BENCH FAIL"; then \
+	    echo "$$name +test=$$run: BENCH FAIL, $$(grep -m 1 'BENCH ERROR' $$dir/run.log)"; \
+	  else \
+	    echo "$$name +test=$$run: no BENCH FAIL, see $$dir/run.log"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	test -z "$$failed"
+
 # COVERAGE
 # Lines and branches of the RTL that the testbench reaches, at least 90% at each level since RTL freeze.
 .PHONY: coverage
