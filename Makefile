@@ -166,7 +166,8 @@ endif
 
 SIGNOFF_STEPS := own-checks own-checks-bad check-floorplan-channel_port check-floorplan-honolulu_tme check-floorplan-bad \
 	scan-sim-port scan-sim-top scan-sim-bad scan-sim-top-bad scan-length-bad prove-shift-cuts \
-	prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad prove-func-cuts prove-func-cuts-top prove-func-cuts-bad
+	prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad prove-func-cuts prove-func-cuts-top prove-func-cuts-bad \
+	prove-mutants prove-mutants-bad
 
 .PHONY: signoff
 signoff: $(BUILD)/channel_port/results/6_final.def $(PORT_ABSTRACT_FILES) $(BUILD)/honolulu_tme/results/6_final.def
@@ -265,8 +266,14 @@ prove-func-cuts-bad: $(BUILD)/channel_port/results/6_final.def
 	! ( $(call prove_func_cuts,channel_port,$(BUILD)/proofs/func_bad.v,$(BUILD)/proofs/func_bad.log) )
 	grep -q "^FAIL .*/SE is 1 in functional mode" $(BUILD)/proofs/func_bad.log
 
+# MUTANT EQUIVALENCE PROOFS
+# The top's surviving mutants 106 and 28, each against its patch in tests/cases, and the cases that must
+# fail (scripts/proofs/mutants/mutants.mk).
+include scripts/proofs/mutants/mutants.mk
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: bench coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
-	prove-shift-cuts-bad prove-func-cuts prove-func-cuts-bad scan-sim-port scan-sim-bad scan-length-bad
+	prove-shift-cuts-bad prove-func-cuts prove-func-cuts-bad scan-sim-port scan-sim-bad scan-length-bad \
+	prove-mutants prove-mutants-bad
