@@ -121,4 +121,11 @@ Not checked
 * Unknowns inside the design and on payload outputs (addresses, tags, data, ``apb_prdata``) are not
   counted.
 * The platform's own fakeram models were not used, only the bench's.
-* The targets were run on the netlists of 5195509 by hand, not within a ``make signoff`` run.
+
+In make signoff
+---------------
+
+Both targets then ran as own steps of ``make signoff`` in a fresh clone of commit 6f57926, on the
+netlists that its sign-off runs exported from the new layouts, and gave the same lines: the check
+passed with 27 of 27 outputs unknown at the start and none after reset, and the bad case failed on
+``host_req_ready``.

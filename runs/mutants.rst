@@ -54,6 +54,10 @@ Results with the new check, each run with its own output folder:
    * - port bench, coverage, mutants and gate simulation on the same build
      - PASS: bench 15 of 15, coverage, gate simulation 20 of 20, mutants 29 of 30 (survivor 15, below)
 
+The whole sign-off runs of commit 6f57926, whose testbench drives three more protocol races
+(``runs/protocol_cases.rst``), gave the same result: top 29 of 30 and 19 of 20 in control logic, with
+survivors 28 and 106; port 29 of 30 and 20 of 20, with survivor 15; coverage as above.
+
 On a copy of the RTL with mutant 111 applied, ``home`` failed with seeds 1 to 8 on ``SMP_DROP rose by 0``,
 where the RTL itself passed with each of them.
 

@@ -42,3 +42,7 @@ signoff-port-4,2026-12-25,827a66e,channel_port,signoff,15.2,0.0,5.1,,0,2611,1285
 signoff-top-7,2026-12-25,827a66e,honolulu_tme,signoff,54.7,0.0,4.7,,0,9099,68984,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone (87 minutes in all; every own step passed); power 204.8 mW
 signoff-port-5,2026-12-26,5195509,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS; 8 threads; make signoff in a fresh clone; same figures as signoff-port-4
 signoff-top-8,2026-12-26,5195509,honolulu_tme,signoff,54.7,0.0,4.7,,0,9099,68984,SIGNOFF PASS with record compared; 8 threads; make signoff in a fresh clone (97 minutes in all; every own step passed)
+route-port-4,2026-12-26,6f57926,channel_port,GDS,15.0,0.0,,10,,,,fresh clone built by make signoff; port flow unchanged; same stage figures as route-port-3
+route-top-10,2026-12-26,6f57926,honolulu_tme,GDS,54.2,0.0,,479,,,,fresh clone built by make signoff; three unloaded repeaters removed before detailed placement; hold buffers 1117 + 1932 + 302
+signoff-port-6,2026-12-26,6f57926,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; same figures as signoff-port-5
+signoff-top-9,2026-12-26,6f57926,honolulu_tme,signoff,53.0,0.0,6.4,,0,9046.6,68541,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone (103 minutes in all; every own step passed); power 204.85 mW

@@ -16,16 +16,16 @@ channel_port,timed_endpoints,18079
 channel_port,wire_length_um,95153
 honolulu_tme,bench_host_accept_per_kcycle,999
 honolulu_tme,bench_swap_cycles,4447
-honolulu_tme,cell_area_um2,9098.58
+honolulu_tme,cell_area_um2,9046.57
 honolulu_tme,core_area_um2,191602
 honolulu_tme,die_area_um2,193600
 honolulu_tme,excepted_endpoints,6205
 honolulu_tme,exceptions,25
-honolulu_tme,hold_slack_ns,0.004692
+honolulu_tme,hold_slack_ns,0.00642
 honolulu_tme,max_delays_ns,12.191
 honolulu_tme,period_ns,0.941
-honolulu_tme,power_mw,204.797
-honolulu_tme,setup_slack_ns,0.054733
+honolulu_tme,power_mw,204.853
+honolulu_tme,setup_slack_ns,0.053002
 honolulu_tme,synth_cells,42538
 honolulu_tme,timed_endpoints,58103
-honolulu_tme,wire_length_um,1.59727e+06
+honolulu_tme,wire_length_um,1.56807e+06

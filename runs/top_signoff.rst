@@ -214,3 +214,75 @@ STEPS PASSED``, with the same figures as the run above; the record check compare
 
    SIGNOFF PASS channel_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS honolulu_tme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Whole run with the unloaded repeaters removed
+---------------------------------------------
+
+Placement repair had left three repeaters of the top without a load, one of which (``rebuffer21362``)
+reached the GDS. The flow now removes them before detailed placement (commit 53c1656), the own checks
+fail on any cell of either level without a load, the floorplan and scan check of both placed levels
+runs in ``make signoff``, and the testbench drives three more protocol races
+(``runs/protocol_cases.rst``). ``make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh
+clone of commit 6f57926 with an empty build folder and ended after 103 minutes with ``ALL SIGN-OFF STEPS
+PASSED``:
+
+.. code-block:: text
+
+   SIGNOFF PASS channel_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: cell_area_um2=2611 power_mw=2.9493 setup_slack_ns=0.015176 hold_slack_ns=0.005053
+
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 28 (all): rtl/top/register_apb.sv:36: u_registers.u_apb.reset_n stuck at 1 ...
+         note: survivor 106 (control): rtl/top/tracker_sequencer.sv:66: ... maintenance_row[1] stuck at 1 ...
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 388 of the die's 1936 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   figures: cell_area_um2=9046.6 power_mw=204.85 setup_slack_ns=0.053002 hold_slack_ns=0.00642
+   SIGNOFF PASS honolulu_tme: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The port's flow did not change, and its layout and figures are those of the runs above. At the top
+the first global route ended at 479 tracks of overflow, where 5195509 had 596, all on edges with free
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 5195509
+     - 6f57926
+   * - Sign-off setup slack (ps)
+     - +54.7
+     - +53.0
+   * - Sign-off hold slack (ps)
+     - +4.7
+     - +6.4
+   * - Cell area (um2)
+     - 9,099
+     - 9,047
+   * - Cells, fill and taps left out
+     - 68,984
+     - 68,541
+   * - Hold buffers
+     - 3,449
+     - 3,351
+   * - Cells without a load
+     - 1
+     - 0
+   * - Flat timing, func SS setup and FF hold (ps)
+     - +41.6, +4.6
+     - +34.7, +6.7
+   * - ``clk_core`` insertion and skew at SS (ps)
+     - 525.7, 60.5
+     - 507.0, 54.4
+   * - ``clk_core`` insertion and skew at FF (ps)
+     - 350.8, 38.6
+     - 346.0, 47.3
+
+The worst flat setup path at SS is now ``scan_in[11]`` into a port's scan input in functional mode,
+where the scan pins carry the 10% budget that the functional constraints give them. The other own
+checks gave ``clk_chN`` at most 242.3 ps and 8.3 ps at SS, SLVT 1.2% and 6.5%, the port at 58.0%
+placed, channels of 11.99 to 12.00 um, 27 of 27 control outputs known after reset in the RTL and on
+the final netlists, 6 cycles of latency, and the floorplan and scan check of the placed top with 32 of
+32 chains and 0 missed. The scan shift simulations, chain length bound and cut proofs passed, and every
+bad case failed as it must.
