@@ -141,7 +141,8 @@ now carries, and the test or run that covers it. Later faults are added at the e
        drained into the other.
      - high
      - Final-pass reads carry a batch slot in place of ``j[5:2]`` in the tag and the staging row.
-     - message model (weaker rule kept as a counterexample)
+     - message model (weaker rule kept as a counterexample); bench run ``copy``, two dirty lines 64 apart
+       in one final batch
    * - M2
      - The final pass refills a staging row whose drain beat the controller has not yet taken.
      - medium
@@ -157,13 +158,14 @@ now carries, and the test or run that covers it. Later faults are added at the e
        other's lines.
      - high
      - ``STATUS.idle`` waits until the swap's migration traffic has left the ports.
-     - message model
+     - message model; bench run ``reset_core``, a planned reset while write beats wait in the ports
    * - M5
      - A controller takes write beats before their request, and a core reset flushes the request, so
        the next write takes the old beats.
      - high
      - The port shows a write's beats only after its request was accepted.
-     - message model; port regression
+     - message model; port regression; bench run ``reset_core``, a core reset while a controller holds a
+       migration write request, and the controller model's check of every write beat in every run
    * - M6
      - A request loads its record flags in the cycle a drain pair of its line passes, misses that event
        and goes to the old frame after the data moved.
@@ -181,4 +183,4 @@ now carries, and the test or run that covers it. Later faults are added at the e
        old row back.
      - medium
      - Table writes need ``STATUS.idle``, which includes no selection in progress.
-     - pipeline model
+     - pipeline model; bench run ``home``, a table write while a selection waits through an epoch sweep
