@@ -103,13 +103,16 @@ $(SRAM_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	sed 's/^\( *\)direction : input;/&\n\1max_transition : 0.227;/' $< > $@
 
 # HAND-OFF VIEWS
-# Each level's GDS, LEF, Liberty for each corner, netlist, parasitics, both modes' constraints and the
-# functional constraints as the flow wrote them out, in build/views/LEVEL. The port's LEF and Liberty
-# are the views that the top was built with. The top's are written like the port's, one corner a
-# session from the SDC without set_driving_cell, with every arc counted from the top's clock pins.
+# Each level's GDS, LEF, Liberty for each corner, netlist, sign-off's parasitics for each corner and the
+# constraints of both modes, in build/views/LEVEL, from the databases that sign-off judged. The port's LEF
+# and Liberty are the views that the top was built with. The top's are written like the port's, one
+# corner a session from the SDC without set_driving_cell, with every arc counted from the top's clock pins.
+# The views are copied with FLOW_STAGES empty, since asking the flow again would merge the GDS anew.
 VIEWS := $(BUILD)/views
 TOP_VIEWS := $(BUILD)/honolulu_tme/views
-TOP_VIEW_FILES := $(TOP_VIEWS)/honolulu_tme_slow.lib $(TOP_VIEWS)/honolulu_tme_fast.lib
+TOP_VIEW_FILES := $(TOP_VIEWS)/honolulu_tme_slow.lib $(TOP_VIEWS)/honolulu_tme_typical.lib \
+	$(TOP_VIEWS)/honolulu_tme_fast.lib
+VIEW_CORNERS := SS TT FF
 
 $(TOP_VIEWS)/honolulu_tme.sdc: $(call flow_results,honolulu_tme)/6_final.def $(FLOW_SDC_honolulu_tme)
 	mkdir -p $(@D)
@@ -119,22 +122,29 @@ $(TOP_VIEWS)/honolulu_tme_%.lib: $(TOP_VIEWS)/honolulu_tme.sdc flow/scripts/top_
 	$(call flow_make,honolulu_tme,CORNERS=$* VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$* run)
 
-# $(1) level, $(2) folder of its LEF and Liberty
+# $(1) level, $(2) folder of its LEF and Liberty, $(3) what the views are for
 define copy_views
+python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print(r["name"], "sign-off verdict:", r["verdict"])' \
+	$(BUILD)/signoff/$(1)/report.json
 mkdir -p $(VIEWS)/$(1)
 cp $(call flow_results,$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
 cp $(call flow_results,$(1))/6_final.v $(VIEWS)/$(1)/$(1).v
-cp $(call flow_results,$(1))/6_final.spef $(VIEWS)/$(1)/$(1).spef
-cp $(call flow_results,$(1))/6_final.sdc $(VIEWS)/$(1)/$(1).final.sdc
-cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/$(1).lef $(2)/$(1)_*.lib $(VIEWS)/$(1)/
+$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/signoff/$(1)/parasitics/$(corner).spef $(VIEWS)/$(1)/$(1)_$(corner).spef
+)
+cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/$(1).lef $(VIEWS)/$(1)/
+for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(VIEWS)/$(1)/; done
+printf '%s\n' "Written by make views from the layout that sign-off judged ($$(git rev-parse --short HEAD))." \
+	"$(3)" > $(VIEWS)/$(1)/README
 endef
 
-.PHONY: views
-views: $(PORT_ABSTRACT_FILES) $(TOP_VIEW_FILES) $(call flow_results,honolulu_tme)/6_final.def
+.PHONY: views views-copy
+views:
+	$(MAKE) --no-print-directory FLOW_STAGES= views-copy
+
+views-copy: $(PORT_ABSTRACT_FILES) $(TOP_VIEW_FILES) $(call flow_results,honolulu_tme)/6_final.def
 	rm -rf $(VIEWS)
-	$(call copy_views,channel_port,$(PORT_ABSTRACT))
-	rm $(VIEWS)/channel_port/channel_port_*.model.lib
-	$(call copy_views,honolulu_tme,$(TOP_VIEWS))
+	$(call copy_views,channel_port,$(PORT_ABSTRACT),These views are for building honolulu_tme. The clk_ch arcs count from the mean arrival at the port's channel registers.)
+	$(call copy_views,honolulu_tme,$(TOP_VIEWS),These are the block's views for the chip.)
 	ls -l $(VIEWS)/channel_port $(VIEWS)/honolulu_tme
 
 # PICTURES AND CHECKS

@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIBERTY)/$(sram).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_ABSTRACT)/channel_port_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PORT_ABSTRACT)/channel_port_typical.lib
 
 # The platform bars every cell of fractional drive. The HB delay cells are freed for hold repair, mostly
 # on the channel inputs, where one HB4 does the work of three buffers. Override keeps the platform's own
