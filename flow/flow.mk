@@ -124,17 +124,18 @@ $(TOP_VIEWS)/honolulu_tme_%.lib: $(TOP_VIEWS)/honolulu_tme.sdc flow/scripts/top_
 
 # $(1) level, $(2) folder of its LEF and Liberty, $(3) what the views are for
 define copy_views
-python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print(r["name"], "sign-off verdict:", r["verdict"])' \
-	$(BUILD)/signoff/$(1)/report.json
 mkdir -p $(VIEWS)/$(1)
+python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print("Sign-off verdict of", r["name"] + ":", r["verdict"])' \
+	$(BUILD)/signoff/$(1)/report.json > $(VIEWS)/$(1)/README
 cp $(call flow_results,$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
 cp $(call flow_results,$(1))/6_final.v $(VIEWS)/$(1)/$(1).v
 $(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/signoff/$(1)/parasitics/$(corner).spef $(VIEWS)/$(1)/$(1)_$(corner).spef
 )
 cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/$(1).lef $(VIEWS)/$(1)/
 for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(VIEWS)/$(1)/; done
-printf '%s\n' "Written by make views from the layout that sign-off judged ($$(git rev-parse --short HEAD))." \
-	"$(3)" > $(VIEWS)/$(1)/README
+printf '%s\n' "Written by make views at commit $$(git rev-parse --short HEAD) from the layout in $(BUILD)." "$(3)" \
+	>> $(VIEWS)/$(1)/README
+cat $(VIEWS)/$(1)/README
 endef
 
 .PHONY: views views-copy
