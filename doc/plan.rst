@@ -421,3 +421,245 @@ L, crosses the port straps from M6 and reaches the SRAMs from M5. The M5 and M6 
 10.8 um, the M7 straps every 10.8 um, and the M5 straps over the SRAMs every 2.7 um; with M7 at 21.6 um
 and the SRAMs' straps at 5.4 um the remap bank at the east end of the south leg dropped 2.2%. The 3% IR budget per rail is split 1%
 in the port and 2% in the top, with SRAMs taken at 3 mW (256x128), 5 mW (256x256) and 2 mW (256x64).
+
+Sizes and margins
+-----------------
+
+Cells and registers
+~~~~~~~~~~~~~~~~~~~
+
+The requirements estimate 24,000 cells a port and 16,000 for the top's own logic. The first synthesis
+(runs synth-port-depth2 to synth-port-depth6 and synth-top of commit 0ffb67e, in the run record First
+synthesis and the FIFO depth) came out far from both, in opposite directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Registers
+   * - ``channel_port`` at ``FIFO_DEPTH`` 6
+     - 24,000
+     - 9,105
+     - 4,951
+   * - top's own logic
+     - 16,000
+     - about 40,270
+     - 10,890
+
+The port is mostly FIFO storage. Each step of ``FIFO_DEPTH`` adds about 530 registers and 700 cells, from
+6,304 cells at depth 2 to 9,105 at depth 6. We took 6, the accepted depth nearest the estimate, because
+a deeper FIFO costs only area and a shallower one lengthens the swap. The remaining gap was not closed,
+since the design review (Honolulu-TME design review, R9) allows no padding.
+
+The top is larger than estimated because the plan moves every port's data through registers placed
+at the legs of the L. The synthesis of the frozen RTL, in the sign-off runs of commit 6f57926
+(signoff-port-6 and signoff-top-9), counts its registers by unit as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+   * - read-data landing registers (``u_engine.u_landing``)
+     - 2,669
+   * - remap stage, with group, write-data and init registers (``u_remap``)
+     - 1,909
+   * - transport registers at each leg (``u_transport``)
+     - 1,729
+   * - dirty map (``u_engine.u_dirty``)
+     - 1,024
+   * - hotness tracker (``u_tracker``)
+     - 680
+   * - write-data registers toward the ports (``u_engine.u_write``)
+     - 634
+   * - pair selection (``u_engine.u_select``)
+     - 548
+   * - staging interface (``u_engine.u_staging``)
+     - 546
+   * - register block (``u_registers``)
+     - 473
+   * - copy sequencing (``u_engine.u_copy``)
+     - 418
+   * - rest of the engine, front end and reset synchronizer
+     - 423
+
+The landing, transport, write-data and dirty-map registers alone hold 6,056 of the top's 11,053
+registers, and they grow with the port count and the 256-bit beat. The tracker, register block and
+front end are small.
+
+Planned size
+~~~~~~~~~~~~
+
+The planned sizes are corrected to the frozen RTL, and the cell ceilings of the sign-off limits are
+twice these counts (18,500 and 85,000). Placed cells are the standard cells of the routed level without
+taps and fill, as the cell census of the own checks counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis cells (registers)
+     - Routed cells
+     - Taps, not counted
+   * - ``channel_port``
+     - 9,250 (4,985)
+     - 12,850
+     - 698
+   * - top's own logic
+     - 42,538 (11,053)
+     - 68,541
+     - 19,888
+   * - block, with eight ports
+     - 116,538
+     - 171,341
+     - 25,472
+
+Synthesis and routed counts are from signoff-port-6 and signoff-top-9 (commit 6f57926). The block places
+about 171,000 cells against the 208,000 of the requirements (8 x 24,000 + 16,000), 18% fewer. The eight
+ports come to 118,000 cells fewer at synthesis than estimated, and the top's own logic to 26,500 more.
+
+The flow adds these cells between synthesis and the routed database, counted by instance name in the
+final DEF of each level of the same runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Added by
+     - Port
+     - Top
+   * - timing, slew and fanout repair, with the ``scan_en`` buffer tree
+     - 769
+     - 17,858
+   * - input and output buffers at the pins
+     - 12
+     - 5,048
+   * - hold repair (port after global routing, top after the tree, global routing and detailed routing)
+     - 2,668
+     - 3,351
+   * - clock trees, with the SRAM clock buffers at the top
+     - 252
+     - 658
+   * - lockup latches of the scan chains
+     - 8
+     - 40
+   * - synthesis cells removed by repair
+     - -109
+     - -952
+
+Scan itself adds no cell, since every flop is swapped for its scan twin after the floorplan. The swap
+adds about 363 um2 to a port (4,981 DFFHQNx1 to SDFHx1). Hold repair is the port's largest addition
+(2,668 buffers, 8.5% of its cell area). In the first routed ports nearly all hold buffers sat between
+input pins and their registers, because the budgets hold every input's minimum delay at 0 against the
+mean clock arrival (run record Port clock tree, routing and first sign-off). At the top, timing and
+slew repair adds the most.
+
+Areas
+~~~~~
+
+The SRAMs are the platform's fakeram abstracts, and their sizes come from the LEF of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.720 x 84.000
+     - 16
+     - 22,471.7
+   * - ``fakeram7_256x256``
+     - 33.250 x 84.000
+     - 6
+     - 16,758.0
+   * - ``fakeram_256x64``
+     - 16.720 x 42.000
+     - 2
+     - 1,404.5
+   * - all SRAMs
+     -
+     - 24
+     - 40,634.2
+
+The port's outline follows from its cell area. Synthesis gives 1,909.2 um2 at ``FIFO_DEPTH`` 6, the
+scan flops add 363 um2, and taps, the ``scan_en`` tree and placement repair bring the placed port to
+2,356.6 um2. At 58%
+utilization that asks for a core of 4,065.8 um2, which we make 64.908 x 62.64 um. The height is set by
+the west edge, which takes 622 pins at two M4 tracks (59.7 um) with room for the corner keep-outs, so
+the port grew in width only. A margin of 1.08 um on each side keeps the M5 straps short of the north
+pins and gives a die of 67.068 x 64.80 um, that is 4,346.01 um2 against the goal of at most 4,347 um2.
+The routed port is 64.7% utilized (2,631.3 um2), because the tree, the hold buffers and the lockups
+come on top.
+
+The top is the L of Floorplan and power, 145,200 um2 of die and 143,300 um2 of core. The eight ports
+(34,768.1 um2) and the SRAMs (40,634.2 um2) take 75,402.2 um2 of it, and the routed top's standard
+cells with taps 9,626.5 um2, so the core is 59.3% utilized. The standard cells fill 14.2% of the core
+left beside the blocks. The flow's own report gives 44% because it divides by the core's bounding box
+(191,602 um2). These figures are from signoff-top-9.
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Set in
+     - Reason
+   * - setup uncertainty
+     - 3% of the period: 28.3 ps (``clk_core``), 37.5 ps (``clk_chN``), 300 ps (``pclk``,
+       ``scan_clk``)
+     - both levels' SDCs and sign-off limits
+     - The requirements set it.
+   * - hold uncertainty
+     - 8 ps on every clock
+     - the same
+     - The requirements set it, and sign-off applies it at FF as at SS.
+   * - OCV
+     - 5% early and late on cell and net delays
+     - both levels' SDCs
+     - The requirements sign off with 5% OCV.
+   * - SRAM derate
+     - 10% early and late on fakeram cell delays
+     - the top's SDCs
+     - The fakerams have a typical view only, so their delay at SS and FF is unknown. Twice the cells'
+       derate stands in for it, and the timing through them is an estimate.
+   * - slew limit
+     - 320 ps on every net, 227 ps at fakeram inputs
+     - both SDCs, the flow's copy of the fakeram Liberty
+     - The cells' and the fakerams' Liberty limits, set so that repair works to them at every corner.
+   * - port repair margins
+     - setup 10 ps, hold 5 ps (``SETUP_SLACK_MARGIN``, ``HOLD_SLACK_MARGIN``)
+     - the port's flow settings
+     - At a hold margin of 15 ps repair added 4,495 buffers (about 17% of cell area) and at 5 ps 2,248,
+       inside the 10% budget (run record Port clock tree, routing and first sign-off). No run records
+       the choice of the setup margin. The signed-off port keeps 15.2 ps of setup (signoff-port-6).
+   * - top hold margin
+     - 10 ps (``HOLD_SLACK_MARGIN``)
+     - the top's flow settings
+     - The port views ask 60 to 65 ps of hold at the ``ch_*`` inputs at FF. With this margin and the HB
+       delay cells freed, repair added 5,300 to 5,900 hold cells at the tree and the overflow fell from
+       12,109 to 280 tracks (run record Top from placement to GDS).
+   * - route ECO hold margin
+     - 18 ps (``ECO_HOLD_MARGIN``)
+     - the top's flow settings, read by the route ECO
+     - Sign-off read hold at FF about 11 ps worse at the staging SRAMs than the repair after global
+       routing had seen, so the ECO repairs on the extracted routed wires with room above that (run
+       record Top sign-off).
+   * - route ECO slew and load margin
+     - 15% (``repair_design -slew_margin 15 -cap_margin 15``)
+     - the route ECO
+     - Its hold buffers had left pins at 365 ps and then 326 ps of slew, and sign-off reads slews about
+       2% over the ECO's extraction.
+   * - top tree skew bound
+     - 50 ps (``-max_skew``)
+     - the top's tree settings
+     - Without a bound the tree builder spends skew on timing. With it the flat check reads 54.4 ps of
+       skew at SS over every core flop of the hierarchy, against 100 ps (own clock-tree check of the
+       6f57926 run).
+
+The IR drop budget and its split between the levels are given in Floorplan and power.
