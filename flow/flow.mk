@@ -114,6 +114,11 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/honolulu_tme_slow.lib $(TOP_VIEWS)/honolulu_tme_t
 	$(TOP_VIEWS)/honolulu_tme_fast.lib
 VIEW_CORNERS := SS TT FF
 
+# The timer's abstract closes every layer over the whole 440 um square. The chip may use the notch and
+# route over the block above M7, so the top's LEF is closed only over the L (DIE_AREA) on M1 to M7.
+TOP_OUTLINE := 0_0_440_220 0_220_220_440
+TOP_LAYERS := M1 M2 M3 M4 M5 M6 M7
+
 $(TOP_VIEWS)/honolulu_tme.sdc: $(call flow_results,honolulu_tme)/6_final.def $(FLOW_SDC_honolulu_tme)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FLOW_SDC_honolulu_tme) > $@
@@ -146,6 +151,8 @@ views-copy: $(PORT_ABSTRACT_FILES) $(TOP_VIEW_FILES) $(call flow_results,honolul
 	rm -rf $(VIEWS)
 	$(call copy_views,channel_port,$(PORT_ABSTRACT),These views are for building honolulu_tme. The clk_ch arcs count from the mean arrival at the port's channel registers.)
 	$(call copy_views,honolulu_tme,$(TOP_VIEWS),These are the block's views for the chip.)
+	python3 scripts/lef_outline.py $(TOP_VIEWS)/honolulu_tme.lef $(VIEWS)/honolulu_tme/honolulu_tme.lef \
+		$(foreach rect,$(TOP_OUTLINE),--rect "$(subst _, ,$(rect))") --layers "$(TOP_LAYERS)"
 	ls -l $(VIEWS)/channel_port $(VIEWS)/honolulu_tme
 
 # PICTURES AND CHECKS
