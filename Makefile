@@ -159,6 +159,7 @@ endif
 SIGNOFF_FLAGS ?=
 ifneq ($(wildcard scripts/signoff/checks.mk),)
 include scripts/signoff/checks.mk
+include scripts/signoff/integration.mk
 endif
 ifneq ($(wildcard tests/scan/scan.mk),)
 include tests/scan/scan.mk

@@ -31,7 +31,7 @@ export PDN_TCL = $(PROJECT_FLOW)/scripts/port_pdn.tcl
 # logic are buffered, by the hook ahead of placement repair, once the chains are stitched.
 export DONT_BUFFER_PORTS = 1
 export PRE_RESIZE_TCL = $(PROJECT_FLOW)/scripts/port_buffers.tcl
-export PLACE_DENSITY = 0.68
+export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/placed_reports.tcl
 

@@ -70,7 +70,7 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_constraints.tcl
 # sign-off read hold at FF about 11 ps worse at the staging SRAMs than the repair after global routing.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/route_eco.tcl
 export ECO_CONSTRAINTS = $(PROJECT_FLOW)/scripts/top_constraints.tcl
-export ECO_HOLD_MARGIN = 18
+export ECO_HOLD_MARGIN = 5
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_FLOW)/scripts/top_constraints.tcl

@@ -7,6 +7,14 @@ source $::env(ECO_CONSTRAINTS)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
+# The timer takes the extracted wires only once they are read back, and would otherwise repair against
+# the placement's estimates, which read hold at FF up to 22 ps better than sign-off did. Each corner
+# reads them on its own, since one read leaves the fast corner apart from sign-off's.
+write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
