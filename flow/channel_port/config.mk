@@ -31,6 +31,9 @@ export PDN_TCL = $(PROJECT_FLOW)/scripts/port_pdn.tcl
 # logic are buffered, by the hook ahead of placement repair, once the chains are stitched.
 export DONT_BUFFER_PORTS = 1
 export PRE_RESIZE_TCL = $(PROJECT_FLOW)/scripts/port_buffers.tcl
+# At 0.68 the placer packed the cells toward the pin edges and left the south-east fifth of the core
+# empty. Near the 58% utilization the cells fill the core, the paths from the west pins are shorter,
+# and hold repair needs about a quarter fewer buffers at the same wire length.
 export PLACE_DENSITY = 0.64
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_FLOW)/scripts/placed_reports.tcl

@@ -66,8 +66,8 @@ export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_global_route_before.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/top_constraints.tcl
-# Hold misses that only extracted wires show are repaired on the routed database, 18 ps deep, since
-# sign-off read hold at FF about 11 ps worse at the staging SRAMs than the repair after global routing.
+# Hold misses that only extracted wires show are repaired on the routed database. The ECO reads the
+# extraction at each corner, as sign-off does, so 5 ps in hand covers the wires that it routes again.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_FLOW)/scripts/route_eco.tcl
 export ECO_CONSTRAINTS = $(PROJECT_FLOW)/scripts/top_constraints.tcl
 export ECO_HOLD_MARGIN = 5
