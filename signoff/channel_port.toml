@@ -108,3 +108,8 @@ scheme = "other"
 from = ["core_*"]
 modes = ["shift"]
 reason = "functional inputs are cut in shift, where scan_en holds every scan flop on SI"
+
+# POWER
+# The specification sets its targets at SS, so power and IR drop are judged there too.
+[power]
+corner = "SS"

@@ -125,3 +125,8 @@ from = ["u_registers.u_apb.access_*", "u_registers.u_core.response_*"]
 modes = ["func"]
 reason = "address, data and response are held from the toggle until the acknowledge"
 
+
+# POWER
+# The specification sets its targets at SS, so power and IR drop are judged there too.
+[power]
+corner = "SS"
