@@ -173,7 +173,8 @@ per ``clk_chN`` cycle. The rules for the controller:
 * A migration write (``chN_req_mig`` = 1, op 0x01) owns exactly two beats on ``chN_wd``, beat 0 then
   beat 1 of the 64-byte line, and migration writes take their beats in the order of their requests.
   The port presents a write's beats only after the controller has accepted its request, so a
-  controller never holds beats of a request that a flush removed.
+  controller never holds beats of a request that a flush removed. Once in the port, a beat reaches
+  ``chN_wd`` within the bound of the port's write-data latency (below).
 * A migration read (op 0x00) is answered by two beats on ``chN_rd``, beat 0 then beat 1, both with the
   read's tag and with no beat of another read between them. Idle cycles between the two are allowed. Migration reads are answered in the order in which they were accepted.
 * A controller may hold read data for up to 8 migration reads (16 beats) while ``chN_rd_ready`` is low
@@ -473,3 +474,63 @@ frame, so that a unit's traffic is counted for the unit wherever it lives.
 ``core_lost`` adds, at each flush, the demand requests that the core side had written and not yet
 seen taken, and the demand requests that arrive while the core side is flushed. Because the read pointer reaches the core side through a two-flop synchronizer, up to two
 requests taken just before the flush can be counted too.
+
+Write-data latency
+~~~~~~~~~~~~~~~~~~
+
+A beat enters the port at the ``clk_core`` edge at which ``core_wd_valid`` is high. It is stored in its
+FIFO entry at that edge, and the write pointer that makes it visible moves one edge later. The Gray
+code of the pointer then passes the two synchronizer stages on ``clk_ch``, and the output register
+loads the beat at the next edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Register
+     - Delay
+   * - 1
+     - FIFO entry, then the Gray write pointer
+     - 1 ``clk_core`` cycle (0.941 ns)
+   * - 2
+     - first synchronizer stage, at the first ``clk_ch`` edge after the pointer moves
+     - 0 to 1 ``clk_ch`` cycle, with the phase between the clocks
+   * - 3
+     - second synchronizer stage
+     - 1 ``clk_ch`` cycle
+   * - 4
+     - output register (``ch_wd_valid``, ``ch_wd_data``)
+     - 1 ``clk_ch`` cycle
+   * - 5
+     - transfer with ``ch_wd_ready`` high
+     - 1 ``clk_ch`` cycle
+
+A beat is therefore presented between 0.941 + 2 x 1.25 = 3.44 ns and 0.941 + 3 x 1.25 = 4.69 ns after its
+entry, and is taken at most 0.941 + 4 x 1.25 = 5.94 ns after it. The bound is 4.75 ``clk_ch`` cycles: the
+beat is taken at the latest at the fifth rising ``clk_ch`` edge after the edge that wrote it. It assumes
+``ch_wd_ready`` held high, the periods of `Clocks and resets`_ and any phase between the two clocks.
+
+A beat that has to wait is presented at the first edge at which the port may present it, with the output
+register empty or its beat taken at that edge and the beat's write request accepted at least two edges
+earlier, because the port counts owed beats from registered copies of ``ch_req_valid`` and
+``ch_req_ready``. Beats that a flush meets are not bound, since their filler may follow at any time.
+
+The entry is not visible at the top's pins, and the controller's acceptance of the write request does
+not fix it. The engine queues up to four drain pairs and holds the staging reads of an early drain until
+the fill ends, so in ``+test=copy`` beat 0 of a write entered its port 3 to 14 ``clk_core`` cycles after
+the write request did, as a probe module outside the testbench counted it. What the top does fix is the order
+of a drain pair's beats (Honolulu-TME plan, section Copy). They enter the pair's two ports, N and N ^ 4,
+on four consecutive ``clk_core`` edges: beat 0 of the write whose migration tag has bit 4 set, beat 0 of
+the other write, then the two beat 1s. The controller model counts from these slots. With V the rising
+edge that presented a beat and k its slot (0 to 3), the latest entry of slot 0 that all four beats allow
+is
+
+.. code-block:: text
+
+   S = min over the pair's beats of (V - k x 0.941 ns) - 3.44 ns
+
+and every beat that the port could have presented one edge earlier must meet
+V + 1.25 ns - S - k x 0.941 ns <= 5.94 ns. The model reports the left side in ``clk_ch`` cycles against
+4.75. It leaves out writes accepted during a reset or in the 20 edges after a core reset, the requests
+held over a core reset and everything on the scan clock, and it checks a pair once both writes have been
+seen.
