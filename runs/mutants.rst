@@ -61,28 +61,82 @@ survivors 28 and 106; port 29 of 30 and 20 of 20, with survivor 15; coverage as 
 On a copy of the RTL with mutant 111 applied, ``home`` failed with seeds 1 to 8 on ``SMP_DROP rose by 0``,
 where the RTL itself passed with each of them.
 
-The port's run left its earlier survivor:
+Survivor 15 of the port
+-----------------------
+
+The port's runs up to commit a6f48d1 left one survivor:
 
 .. code-block:: text
 
    survivor 15 (all): rtl/port/gray_pointer.sv:25: u_write_data_fifo.u_write_pointer.shifted_next[0]
      stuck at 0 (Yosys's $add, pin Y, bit 0 of 4)
 
-It is not equivalent, but no test can catch it from what the specification sets. The write-data FIFO
-holds 6 beats, so its Gray write pointer counts 0 to 11. With bit 0 of the shifted index held at 0, an
-odd index is published as the Gray code of the index below it: beats are stored in the right slots,
-but the channel side sees the write index rounded down to even, so a beat that leaves the pointer odd
-stays hidden until the next beat is written. Migration writes bring a port its two beats two core
-cycles apart and a flush clears both pointers, so the FIFO never stalls. On a copy of the RTL with the
-mutant in all eight ports, run in the simulator outside sign-off, ``swap`` carried the same 512 beats a
-port with the same data and order and the same 4,447 cycles; beat 0 reached ``chN_wd`` about 7.2 ns
-after its core-side write against 5.3 ns on average. In ``reset_core`` one port sent two zero filler
-beats where the RTL sent beat 0's data and one filler, which the reset rules allow.
+The write-data FIFO holds 6 beats, so its Gray write pointer counts 0 to 11. With bit 0 of the shifted
+index held at 0, an odd index is published as the Gray code of the index below it. The beats are stored
+in the right slots, but the channel side sees the write index rounded down to even, so beat 0 of a write
+stays hidden until beat 1 is written two core cycles later. Data, order and the swap's cycle count stay
+as they were, and the interface gave no write-data latency that the delay could break, so no test caught
+it. Sign-off's mutation is in the module, so all eight ports carry it.
 
-Honolulu-TME interface (Channel N) orders the beats and sends them only after their
-request, but gives no latency for write data, and the plan's latency budget ends at the port FIFO. A
-bound on the time from a beat's core-side write to ``chN_wd`` would have to be set in the interface
-first; it is not, so survivor 15 has no test.
+The interface now gives that latency (Honolulu-TME interface, section Write-data latency): a beat is
+taken at most 0.941 + 4 x 1.25 = 5.94 ns, 4.75 ``clk_ch`` cycles, after the ``clk_core`` edge that wrote
+it, with ``ch_wd_ready`` high. The entry is inside the top, so the controller model counts from the
+order of a drain pair's four beats, which the top writes into ports N and N ^ 4 on consecutive core
+edges. Every run of the bench checks every drain pair it sees, and a late beat gives a line such as
+
+.. code-block:: text
+
+   BENCH ERROR 1058.771 ns: port 4 write beat 0 of line 8: 4.98 clk_ch cycles after its latest entry, allowed 4.75
+
+``tests/cases/mutant_15/gray_pointer.patch`` applies the mutation to the write pointer of the write-data
+FIFO alone, through a parameter that only the patched copy has. The runs in the simulator use the
+recipe of ``make bench-cases-bad`` (seed 1) on a copy of ``rtl/`` in ``build/cases/mutant_15``, and on
+the RTL itself. Sign-off's mutant run (``signoff run signoff/channel_port.toml -D build=build -j 4
+--only mutants``) had its own output folder each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before, commit a6f48d1
+     - After, commit 2ac4bbd
+   * - 10 bench runs on the RTL, simulator
+     - not run
+     - BENCH PASS in each, 3,012 to 21,542 beats checked a run, longest 4.53 cycles
+   * - 10 bench runs with the patch, simulator
+     - not run
+     - BENCH FAIL in each, first at 4.98 cycles against 4.75
+   * - ``make bench``
+     - not run
+     - SIGNOFF PARTIAL at both levels, lock, design and bench passed (15 of 15, 23 of 23), 2 min 30 s
+   * - ``make bench-4state``
+     - not run
+     - BENCH PASS in all 10 runs, 18 s
+   * - port mutants
+     - 29 of 30 caught, 20 of 20 in control logic, survivor 15, 3 min 41 s
+     - 30 of 30 caught, 20 of 20 in control logic, 15 caught by ``test=swap``, 3 min 13 s
+   * - top mutants
+     - not run
+     - PASS, 29 of 30 and 19 of 20 in control logic, survivors 28 and 106 as above, 11 min 1 s
+
+Mutant 103 (control) is proved equivalent in both runs and replaced, as before. In the sign-off runs on
+Verilator the longest latency was also 4.53 cycles in each run. With the patch, the beats were taken
+5.94 to 7.82 ns after their entry, where the RTL gave 4.69 to 5.94 ns, as a probe module outside the
+testbench counted them in ``swap`` and ``copy`` (simulator, seed 1).
+
+What the check does not cover:
+
+* The bench starts the channel clock of port N 0.149 N ns after that of port 0, so the phase between
+  ports N and N ^ 4 is fixed. The RTL stays 0.22 cycles under the bound in every run, and with the patch
+  only beat 0 of ports 4 to 7 was flagged (the first 40 errors of each run). Other phases were not run.
+  By reasoning, the RTL can come up to the bound at some of them, and fewer of the mutant's beats cross it.
+* The slots come from the top's order of a drain pair's beats (Honolulu-TME plan, section Copy). A
+  change of that order breaks the check.
+* A beat that waited for ``ch_wd_ready``, for an earlier beat or for its request to be taken only serves
+  as a reference for the rest of its pair. Writes taken during a reset,
+  in the 20 edges after a core reset or on the scan clock are left out, and so is a pair that lost one
+  of its writes to a reset.
+* Gate-level simulation and coverage were not run with the new check.
 
 Proof of survivor 106
 ---------------------
