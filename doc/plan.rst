@@ -415,7 +415,11 @@ exact-counter pairs on the west leg north of the staging SRAMs, and the staging 
 centre.
 
 The port's outline is set by its pin edges and its cell area at 58% utilization. The ``ch_*`` pins are on
-its west edge (M4) and the ``core_*``, clock, reset and scan pins on its north edge (M3 and M5). The port
+its west edge (M4) and the ``core_*``, clock, reset and scan pins on its north edge (M3 and M5). Nearly
+every register meets a pin, so the placer pulls the cells toward those two edges. At a placement
+density of 0.68 that left the south-east fifth of the core empty. We place the port at 0.64, near its
+utilization, where the cells fill the core at the same wire length and hold repair needs about a
+quarter fewer buffers on the inputs (run record Port placement density). The port
 grid has M1 and M2 rails and M5 straps, which are its supply pins. The top adds M6 and M7 straps over the
 L, crosses the port straps from M6 and reaches the SRAMs from M5. The M5 and M6 straps stand every
 10.8 um, the M7 straps every 10.8 um, and the M5 straps over the SRAMs every 2.7 um; with M7 at 21.6 um
@@ -645,11 +649,11 @@ Margins
        delay cells freed, repair added 5,300 to 5,900 hold cells at the tree and the overflow fell from
        12,109 to 280 tracks (run record Top from placement to GDS).
    * - route ECO hold margin
-     - 18 ps (``ECO_HOLD_MARGIN``)
+     - 5 ps (``ECO_HOLD_MARGIN``)
      - the top's flow settings, read by the route ECO
-     - Sign-off read hold at FF about 11 ps worse at the staging SRAMs than the repair after global
-       routing had seen, so the ECO repairs on the extracted routed wires with room above that (run
-       record Top sign-off).
+     - The ECO times the extracted routed wires at each corner, as sign-off does, and the margin covers
+       the nets that it routes again. Until it read the extraction back it repaired against the
+       placement's estimates with 18 ps (run record Port placement density).
    * - route ECO slew and load margin
      - 15% (``repair_design -slew_margin 15 -cap_margin 15``)
      - the route ECO
