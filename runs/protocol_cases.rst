@@ -51,16 +51,188 @@ Cases
        table race: the window was missed or STATUS shows idle, STATUS 0000000c before and 0000000c
        after the write``, and the write is not refused.
 
+Rows M2 and M7
+--------------
+
+The races of M2 (the end of a final batch) and M7 (the drain lookup) are timed against registers
+inside the swap engine, so we state each rule as a property of the units involved and prove it with
+SymbiYosys, once on ``rtl/`` and once on a copy with the row's patch. The checkers, unit wrappers and
+configurations are in ``scripts/proofs/protocol``. The wrappers join the units as ``swap_engine`` does,
+and the RTL is read unchanged but without its own assertions (``read_slang --ignore-assertions``), since
+the patch of M2 deletes ``a_row_read``. Internal registers that a property needs are brought out as
+ports of the wrapper with ``expose``. Each proof runs through ``m2_m7_prove.sh``, which exits 0 on a
+pass, 1 on a counterexample or a counterexample to induction, and 2 on a time-out or any other outcome.
+
+.. code-block:: text
+
+   make prove-case-m2    # four runs side by side, 25 s to 31 s
+   make prove-case-m7    # three runs side by side, 1 min 32 s to 1 min 49 s
+
+A target prints one line for each run and fails unless every run gives its expected exit code. Both
+targets come from ``scripts/proofs/protocol/protocol_m2_m7.mk``. Until the Makefile includes it, they
+run with ``make -f Makefile -f scripts/proofs/protocol/protocol_m2_m7.mk``.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Row
+     - Assertion
+     - Statement
+   * - M2
+     - ``a_row_free``
+     - In the final pass the copy opens the fill of staging buffer 0 (``fill_enable_next`` high with
+       ``fill_buffer_next`` low) only while the write queue holds no drain pair of that buffer, and
+       ``done`` rises only with the queue empty.
+   * - M2
+     - ``a_chunk_end``, ``a_queue_ring``, ``a_final_pass``, ``a_chunk_pass``
+     - Helpers for the induction, proved with the rule. The final pass begins with the queue, the probe,
+       the drain slot and the drain offer empty of chunk drain pairs. The queue is a ring of valid
+       entries from its head that the slot and the offer never overfill. The final pass queues only
+       pairs of buffer 0 and holds no drain pair while a batch fills. In the chunk pass every pair in
+       flight belongs to a chunk not yet counted drained.
+   * - M7
+     - ``a_probe_clean``
+     - A probed line held as clean is clean in the dirty map, so a mark made in the probe's load cycle
+       is taken into the decision.
+   * - M7
+     - ``a_slot_clean``, ``a_offer_clean``
+     - The drain slot and the drain offer never hold a dirty line of the chunk pass.
+
+Assumptions
+~~~~~~~~~~~
+
+Both checkers hold the reset low at the first edge and high after it, tie ``check_reset_n`` low and
+leave every other input of the units free, apart from these rules of the redirect stage:
+
+* An offer is accepted only while it is valid.
+* A demand mark and the accepted drain pair of the same line never come in one cycle.
+* No line is marked once the final pass has begun.
+* A write is held in the final pass only for a dirty line (M2).
+
+Read returns, write-data credits and the beats read out of staging (``read_valid``, ``read_port``) are
+free inputs, and so are ``start``, the frames and ``port_ready``. For M7 the write queue's outputs are
+free as well. Pins that only the units' own assertions read (the staging write of the write path and
+``fill_valid`` of the copy) are tied low, and so is the staging read data. The M2 lead-in run below
+also keeps every port ready after its lead-in.
+
+Runs
+~~~~
+
+The M2 proof by induction ends on the patch with a counterexample to induction, which shows that the
+weaker rule breaks the invariant but not that a reset reaches the state. A real trace needs a whole
+chunk pass first, about 4,160 edges, far deeper than a bounded search of these units gets in minutes.
+The lead-in run therefore starts from a reachable state. For its first 4,200 edges a fixed environment
+in ``m2_row_free.sv`` runs one swap with lines 3 and 66 marked dirty. It takes every offer at once,
+returns each read once the fill of its buffer is open, and returns each write-data credit two edges
+after its beat. Yosys's ``sim`` runs those edges from the reset, starts the registers that the reset
+leaves unset at 0, checks every assertion at each edge and writes the end state as the initial state
+of the search. An assertion that fails in the lead-in fails the run. The final pass began at edge
+4,160 of that run, and ``a_lead_final`` fails if it has not begun by the handover. The search then
+covers 20 edges with every input free. On the patch it fails at edge
+8, in the refill that follows the first batch, so 20 edges reach past the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Run
+     - Method
+     - ``rtl/``
+     - Patch
+     - Time (rtl/, patch)
+   * - ``m2_row_free``
+     - k-induction of depth 2, smtbmc with Yices
+     - pass
+     - counterexample to induction at ``a_final_pass``
+     - 5 s, 5 s
+   * - ``m2_row_lead``
+     - bounded, 20 edges after the lead-in, ABC's ``bmc3``
+     - pass
+     - counterexample at edge 8, ``a_row_free`` and ``a_final_pass``
+     - 25 s, 24 s
+   * - ``m7_offer_clean``
+     - ABC's ``pdr`` from the reset
+     - pass
+     - counterexample at edge 3, ``a_probe_clean``
+     - 66 s, 10 s
+   * - ``m7_offer_deep``
+     - bounded, 100 edges from the reset, ``a_offer_clean`` alone, ABC's ``bmc3``
+     - not run
+     - counterexample at edge 69, ``a_offer_clean``
+     - 94 s on the patch
+
+The times are from one run of both targets, with four and three runs side by side. We ran each
+target four or five times, in the times given above, and PDR took between 66 s and 94 s on ``rtl/``. Lines from the logs:
+
+.. code-block:: text
+
+   m2_row_free, rtl/:     engine_0.induction: Temporal induction successful.
+   m2_row_lead, patch:    Output 1 of miter "model/design_aiger" was asserted in frame 8.
+   m7_offer_clean, rtl/:  engine_0: Property proved.  Time =    79.34 sec
+   m7_offer_clean, patch: Output 0 of miter "model/design_aiger" was asserted in frame 3.
+   m7_offer_deep, patch:  Output 0 of miter "model/design_aiger" was asserted in frame 69.
+
+In the M7 trace on the patch the swap starts at edge 1, and at edge 2 the probe loads line 0 in the
+cycle that a demand write marks it. The probe then holds line 0 as clean while the map has it dirty.
+In the deep trace the same stale probe becomes a drain offer of a dirty line at edge 69, once the 64
+reads of the first chunk have been accepted. In the M2 trace on the patch the batch of lines 3 and 66
+is read, filled and drained, and the pass goes back to filling with both drain pairs still in the
+queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Patch
+     - Bench before
+     - Proofs now
+   * - M2
+     - ``staging_reuse_bad``
+     - ``copy`` passes
+     - both M2 runs fail on the patch and pass on ``rtl/``
+   * - M7
+     - ``offer_mark_bad``
+     - ``copy`` passes, or fails only by chance
+     - both M7 runs fail on the patch, and ``m7_offer_clean`` passes on ``rtl/``
+
+We saw both targets fail on bad inputs too. With the patch of M2 given to the M7 runs, ``m7-bad`` passed
+and the target reported ``NOT AS EXPECTED``, and ``m7-deep-bad`` found no counterexample in its 900 s
+limit and was reported undecided, which also fails the target.
+
+Limits
+~~~~~~
+
+* The landing and staging are not in the M2 proof. The property is on the copy's fill enable and the
+  write queue, so it is stricter than ``a_row_read``, which compares rows, and it says nothing of the
+  staging writes themselves.
+* The third part of the M2 rule, that the next swap's first fill waits for the last drain beat, is kept
+  by the engine (``a_start_drained``) and is not proved here. With ``start`` free, a new swap may begin
+  with pairs still queued, which the proof allows.
+* The real counterexample for M2 comes from one lead-in, one swap with two dirty lines and every port
+  ready, and its run on ``rtl/`` covers only 20 edges from that one state. The unbounded claim on
+  ``rtl/`` rests on the induction.
+* M7's marks are free on any line in any cycle before the final pass, which is wider than the redirect
+  stage. ``a_probe_clean`` reads the probe register that the patch changes, and only the bounded deep
+  run shows the failure at the offer. That run was not made on ``rtl/``, where the PDR proof covers
+  the same assertion.
+* The bench still passes on both patches, and ``make bench-cases-bad`` still lists them as misses until
+  the two targets are part of it.
+
 Rows without a case
 -------------------
 
-M2, M3, M6 and M7 have no directed case. Their races are timed against events inside the top (the
-landing registers and the fill buffer for M3, the record flags' load cycle for M6, the drain lookup for
-M7, the end of a final batch for M2). We wrote cases that aimed at those events and counted them, and
-they hit their windows on the RTL, but the sign-off design check refuses a bench that reaches inside the
-design (``bench/inside``), so they were taken out. From the pins alone the bench can neither aim at
-these cycles nor show that a window was met. A pin-level proxy may serve for M6 (a demand read that
-reaches the controller right after the drain write of its own line), which we did not try.
+M3 and M6 have no directed case. Their races are timed against events inside the top (the landing
+registers and the fill buffer for M3, the record flags' load cycle for M6). We wrote cases that aimed at
+those events and counted them, and they hit their windows on the RTL, but the sign-off design check
+refuses a bench that reaches inside the design (``bench/inside``), so they were taken out. From the pins
+alone the bench can neither aim at these cycles nor show that a window was met. A pin-level proxy may
+serve for M6 (a demand read that reaches the controller right after the drain write of its own line),
+which we did not try. M2 and M7 met the same limit and are proved on their units instead (Rows M2 and
+M7).
 
 The weaker rules of these rows are kept as patches, and the bench was run on each:
 
@@ -78,13 +250,6 @@ The weaker rules of these rows are kept as patches, and the bench was run on eac
      - ``flag_bypass_bad``
      - ``copy`` fails, caught by the random accesses of its first swap: ``port 0: unit 7c2dc4 line 688
        sent to location 07c2dc4ac, which holds unit fc2580``
-   * - M7
-     - ``offer_mark_bad``
-     - ``copy`` passes. An earlier version of the bench caught it in the same first swap, so only
-       chance decides.
-   * - M2
-     - ``staging_reuse_bad``
-     - ``copy`` passes
 
 Weaker rules
 ------------
