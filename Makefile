@@ -68,11 +68,13 @@ bench-4state:
 
 # PROTOCOL CASES ON A WEAKER RULE
 # Each patch gives a copy of the RTL the weaker rule of one row in the design review, and the bench run
-# named with it must fail on it. Rows M2, M3, M6 and M7 have no directed case, and their runs show what
-# the rest of the bench makes of the weaker rule. CASE=NAME runs one of them.
+# named with it must fail on it. The windows of rows M2, M3, M6 and M7 lie inside the top, where the bench
+# can't aim, so a proof on the units stands as their test: it must pass on the RTL and fail on the patch
+# (scripts/proofs/protocol). CASE=NAME runs one of them.
 PROTOCOL_CASES := landing_bad:reset_channel idle_bad:reset_core early_beats_bad:reset_core flag_bypass_bad:copy \
-	offer_mark_bad:copy staging_reuse_bad:copy table_write_bad:home
-CASE ?= $(foreach case,$(PROTOCOL_CASES),$(firstword $(subst :, ,$(case))))
+	table_write_bad:home
+PROTOCOL_PROOF_CASES := staging_reuse_bad:prove-case-m2 offer_mark_bad:prove-case-m7
+CASE ?= $(sort $(foreach case,$(PROTOCOL_CASES) $(PROTOCOL_PROOF_CASES),$(firstword $(subst :, ,$(case)))))
 
 .PHONY: bench-cases-bad
 bench-cases-bad:
@@ -89,7 +91,12 @@ bench-cases-bad:
 	    echo "$$name +test=$$run: no BENCH FAIL, see $$dir/run.log"; failed="$$failed $$name"; \
 	  fi; \
 	done; \
-	test -z "$$failed"
+	for case in $(foreach name,$(CASE),$(filter $(name):%,$(PROTOCOL_PROOF_CASES))); do \
+	  echo "$${case%%:*}: $${case#*:}"; \
+	  $(MAKE) --no-print-directory $${case#*:} || failed="$$failed $${case%%:*}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "PROTOCOL CASES NOT CAUGHT:$$failed"; exit 1; fi; \
+	echo "PROTOCOL CASES CAUGHT: $(CASE)"
 
 # COVERAGE
 # Lines and branches of the RTL that the testbench reaches, at least 90% at each level since RTL freeze.
@@ -168,7 +175,7 @@ endif
 SIGNOFF_STEPS := own-checks own-checks-bad check-floorplan-channel_port check-floorplan-honolulu_tme check-floorplan-bad \
 	scan-sim-port scan-sim-top scan-sim-bad scan-sim-top-bad scan-length-bad prove-shift-cuts \
 	prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad prove-func-cuts prove-func-cuts-top prove-func-cuts-bad \
-	prove-mutants prove-mutants-bad
+	prove-mutants prove-mutants-bad bench-cases-bad
 
 .PHONY: signoff
 signoff: $(BUILD)/channel_port/results/6_final.def $(PORT_ABSTRACT_FILES) $(BUILD)/honolulu_tme/results/6_final.def
@@ -271,10 +278,11 @@ prove-func-cuts-bad: $(BUILD)/channel_port/results/6_final.def
 # The top's surviving mutants 106 and 28, each against its patch in tests/cases, and the cases that must
 # fail (scripts/proofs/mutants/mutants.mk).
 include scripts/proofs/mutants/mutants.mk
+include scripts/proofs/protocol/protocol_m2_m7.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: bench coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
 	prove-shift-cuts-bad prove-func-cuts prove-func-cuts-bad scan-sim-port scan-sim-bad scan-length-bad \
-	prove-mutants prove-mutants-bad
+	prove-mutants prove-mutants-bad bench-cases-bad
