@@ -298,3 +298,64 @@ While adding M5 we found that the core reset in mid-swap of ``reset_core`` waite
 which the traffic before it can already have taken with a swap of its own. It did so in the
 simulator, and the reset then came right at the start of the new swap instead of after 400 drained
 lines. The step now waits on the next record.
+
+reset_channel at other seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the bench with seed 1. We ran ``reset_channel`` with seeds 1 to 10 in the simulator,
+with the design's file list and the options of the protocol-case runs, and every other run with seeds
+1 to 4. Seeds 2 and 6 of ``reset_channel`` failed, and everything else passed:
+
+.. code-block:: text
+
+   seed 2: BENCH ERROR 21858.689 ns: flushed requests on port 6: the host took the slow reads at
+           21858.689 ns, not at 21854.925 ns as planned
+           BENCH ERROR 50001.000 ns: watchdog: test reset_channel still running after 50000 ns
+   seed 6: BENCH ERROR 21498.286 ns: flushed requests on port 4: the host took the slow reads at
+           21498.286 ns, not at 21495.463 ns as planned
+
+The fault was in the bench. The trial that times two slow reads into the first cycles of a
+channel-reset flush plans every host request to be taken at consecutive core edges, and it sent its
+filler reads to random lines of a fast-tier unit, which spreads them over ports 0 to 3 at random. With
+seed 2, port 3 drew 8 of 10 consecutive filler reads. A request credit comes back about 11 core edges
+after its request is issued, so port 3 ran out of its 8 credits, and the demand in stage 4 took the
+back stall (Honolulu-TME plan, section Request pipeline). ``host_req_ready`` was low for four cycles,
+which is the 3.764 ns of the message. Seed 6 gave the same on port 1 for three cycles. The RTL followed
+the plan, and the failure comes before the reset pulse, so the channel-reset rules (Honolulu-TME
+interface, section Where requests meet) were never reached. We looked at these cycles with a probe
+that was not committed.
+
+A missed plan also made the trial wait a negative delay, which never ends, so the watchdog followed.
+
+The fix is in the bench alone. The filler reads now take ports 0 to 3 in turn, so each fast port sees
+a request every fourth cycle and its credits cannot run out. When the plan is still missed, the trial
+skips the delay and the run ends with the one error. On the unchanged filler with only that second
+change, seeds 2 and 6 fail with the planned-edge error alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs and seeds
+     - Before
+     - After
+   * - ``reset_channel``, seeds 1 to 10
+     - 8 pass, seeds 2 and 6 fail
+     - 10 pass
+   * - ``reset_channel``, seeds 11 to 30
+     - not run
+     - 20 pass
+   * - the other nine runs, seeds 1 to 4
+     - 36 pass
+     - 36 pass
+   * - the other nine runs, seeds 5 to 10
+     - not run
+     - 54 pass
+
+After the fix, ``make bench-4state`` passed all ten runs at seed 1, and ``signoff run --only
+lock,design,bench`` passed 23 of 23 bench items at the top (66 s) and 15 of 15 at the port (70 s).
+The five bench patches of ``make bench-cases-bad`` still fail their runs (``PROTOCOL CASES CAUGHT:
+landing_bad idle_bad early_beats_bad flag_bypass_bad table_write_bad``). The proofs of M2 and M7 do
+not use the bench and were not run again. To see that the trial still catches what it was written
+for, we gave a copy of the RTL a sampler that ignores the flush. ``reset_channel`` then failed at
+seeds 1 to 6 with ``flushed requests: register 020 reads 00000001, expected 00000000``. The mutant
+runs of both levels and coverage were not run again.
