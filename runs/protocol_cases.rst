@@ -222,26 +222,25 @@ Limits
 * The bench still passes on both patches, and ``make bench-cases-bad`` still lists them as misses until
   the two targets are part of it.
 
-Rows without a case
--------------------
+The bench alone on the weaker rules
+-----------------------------------
 
-M3 and M6 have no directed case. Their races are timed against events inside the top (the landing
-registers and the fill buffer for M3, the record flags' load cycle for M6). We wrote cases that aimed at
-those events and counted them, and they hit their windows on the RTL, but the sign-off design check
-refuses a bench that reaches inside the design (``bench/inside``), so they were taken out. From the pins
-alone the bench can neither aim at these cycles nor show that a window was met. A pin-level proxy may
-serve for M6 (a demand read that reaches the controller right after the drain write of its own line),
-which we did not try. M2 and M7 met the same limit and are proved on their units instead (Rows M2 and
-M7).
-
-The weaker rules of these rows are kept as patches, and the bench was run on each:
+The races of M2, M3, M6 and M7 are timed against events inside the top (the end of a final batch for
+M2, the landing registers and the fill buffer for M3, the record flags' load cycle for M6, the drain
+lookup for M7). Cases that aimed at those events hit their windows on the RTL, but the sign-off design
+check refuses a bench that reaches inside the design (``bench/inside``), and from the pins alone the
+bench can neither aim at these cycles nor show that a window was met. Each of the four rows is therefore
+proved on its units (Rows M2 and M7, Rows M3 and M6). The bench alone gives on their patches:
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Patch
-     - Result
+     - Result of the bench alone
+   * - M2
+     - ``staging_reuse_bad``
+     - ``copy`` passes
    * - M3
      - ``landing_bad``
      - ``reset_channel`` fails, caught by chance at an existing channel reset: ``port 5 holds read data
@@ -250,6 +249,169 @@ The weaker rules of these rows are kept as patches, and the bench was run on eac
      - ``flag_bypass_bad``
      - ``copy`` fails, caught by the random accesses of its first swap: ``port 0: unit 7c2dc4 line 688
        sent to location 07c2dc4ac, which holds unit fc2580``
+   * - M7
+     - ``offer_mark_bad``
+     - ``copy`` passes. An earlier version of the bench caught it in the same first swap, so only
+       chance decides.
+
+Rows M3 and M6
+--------------
+
+The bench caught both weaker rules only by chance. ``reset_channel`` failed on ``landing_bad`` at an
+existing channel reset (``port 5 holds read data after taking 6 beats of the chunk, not 7``), and
+``copy`` failed on ``flag_bypass_bad`` in the random accesses of its first swap (``port 0: unit 7c2dc4
+line 688 sent to location 07c2dc4ac, which holds unit fc2580``). Both runs stay in
+``make bench-cases-bad``.
+
+We therefore state each rule as a property of the unit that holds it, in a checker module that
+instantiates the unit, and prove it with SymbiYosys. Each proof runs on a copy of ``rtl/`` and on a
+copy with the row's patch. The unit is read with its own assertions left out, because the patches delete
+some of them, so only the checker's assertions count. A time-out, an error or an unknown answer exits
+with 2 and is never a pass. The scripts are in ``scripts/proofs/protocol``:
+
+.. code-block:: text
+
+   make prove-case-m3       # m3-rtl must pass, m3-landing_bad and m3-landing_bad-credit must fail
+   make prove-case-m6       # m6-rtl must pass, m6-flag_bypass_bad and m6-flag_bypass_bad-frame must fail
+   make prove-cases-m3-m6   # both, 3 min 5 s on commit c69bb79, each proof on one thread
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 22 25 25
+
+   * - Row
+     - Unit and checker
+     - Method
+     - RTL
+     - Patch
+   * - M3
+     - ``swap_landing`` with eight port models (``m3_landing_check.sv``)
+     - PDR (``abc pdr``), unbounded, in multiclock mode
+     - PASS in 128 s
+     - counterexample in 4 s, and without the beat-number check in 5 s
+   * - M6
+     - ``remap_stage`` with a free table and a record model (``m6_redirect_check.sv``)
+     - k-induction of depth 6 (smtbmc with z3)
+     - PASS in 42 s
+     - counterexample in 2 s, and on the frame check alone (BMC, depth 8) in 2 s
+
+M3 landing register at a channel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The property holds at every cycle after reset, for every port:
+
+* a beat is written to staging only while its port's ``port_ready`` is high, and only if it was sent
+  in the port's current ready period;
+* it is the next beat of that period in the order sent, so no beat was lost or overwritten;
+* its staging row carries its beat number, 0 for the first beat after ``core_ready`` rises;
+* the port never holds more than its one landing credit.
+
+The port models follow Honolulu-TME interface, section Channel port pins, with the timing of the
+port's core side. A port reloads its credit while flushed, raises ``core_ready`` one cycle after the
+flush ends and may send a beat in that cycle. A credit pulse counts only if ``core_ready`` was high in
+the cycle before it arrives. Each beat carries its port, its number within the ready period and the
+period's number, both two bits wide, in the low bits of ``core_rd_data``.
+
+What the proof assumes:
+
+* the reset is low at the first rising edge only, and the ports start flushed;
+* every flush lasts at least two cycles. With one cycle the port itself counts a credit pulse from
+  before the flush, which the first run showed, and the port's handshake over two-flop synchronizers
+  takes much longer;
+* ``port_ready`` is ``core_ready`` delayed by one register, as in the transport stage;
+* flushes, waiting read data, tags and the engine's fill enable and buffer are otherwise free at
+  every cycle, and change only at rising edges of the clock;
+* the clock gates are the kit's cell as the testbench models it, in Yosys's multiclock mode.
+
+On the RTL:
+
+.. code-block:: text
+
+   PROTOCOL PROOF PASSED: rtl/, swap_landing (m3_landing.conf): across any pattern of channel resets,
+   every beat reaches staging from its own ready period, in order and under its beat number, and no
+   port holds two landing credits, in 128 s
+
+On ``landing_bad`` PDR stops at whichever check it reaches first. In the run of c69bb79 that was the
+beat-number check, and in an earlier run the credit check. A port flushed after one beat of a read has
+``arrival_beat`` left at 1, so the first beat after the flush is written to staging as beat 1. The
+credit failure is the race of the row. A beat waiting in the landing register when ``core_ready`` falls
+stays there through the flush, is taken once ``port_ready`` rises again, and its credit pulse reaches
+the port on top of the reloaded credit, so the port holds two credits. The run without the beat-number
+check (``m3_landing_credit.conf``) must find that race, and failed on the credit check. A bounded run of
+depth 40 that we made by hand outside the target, with the credit check also taken out, failed the
+ready-period check at step 15.
+
+.. code-block:: text
+
+   m3-landing_bad, exit 1 as expected: PROTOCOL PROOF FAILED: ... counterexample at
+     m3_landing_check.sv:190.9-190.47, ... in 4 s
+   m3-landing_bad-credit, exit 1 as expected: PROTOCOL PROOF FAILED: ... counterexample at
+     m3_landing_check.sv:194.9-194.36, ... in 5 s
+
+Not covered: the real port (the models stand in for it), flushes of one cycle, a core reset after the
+first cycle, the data bits above bit 6, and what the engine does with ``read_done``. The two-bit counts
+in the beats would miss a beat stuck for four ready periods or four beats behind, which the counts of
+the landing and leg registers cannot reach on the RTL.
+
+M6 record flags loaded at E3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One line (``watched``) is chosen freely at the start and kept. While a swap record is active, every
+demand for X or Y on that line that leaves stage 4 must go to the old frame until the drain pointer
+has passed the line and the line is clean, and to the other unit's frame after. The check reads the
+stage 4 register, where ``demand_port`` and the address give the frame and the line, against the
+record and the pointers of the cycle in which the demand left stage 4.
+
+The model of the engine follows the copy sequencer and the dirty map:
+
+* the record is loaded one cycle before it is active and stays stable while active, X and Y differ
+  and sit on different tiers, and it may retire at any time;
+* an accepted read or drain pair sets its pointer to its line plus one, the end of the last chunk
+  moves the drain pointer to 1024 and starts the final pass, and a record start clears both;
+* offers come only while the record is active, and a pair's ports are the line's lane on both tiers.
+  Reads go in line order and may skip lines, so that a short trace reaches any line. A drain takes a
+  line at or above the drain pointer and below the read pointer. The watched line is drained only
+  while clean and passed over only while dirty, and final offers come only in the final pass, for the
+  watched line only while it is dirty;
+* the watched line's dirty bit is set by a mark before the final pass and cleared by its final drain
+  pair, and every other line stays clean. A dirty line elsewhere only changes which requests are held,
+  and the free credits can hold them at any time;
+* the remap table is replaced by free outputs (``m6_table_free.sv``) that never send a commit marker;
+* the front end, ready levels, credits, aged ports, the waiting estimate and a core reset after the
+  first cycle are free.
+
+The induction uses invariants that are proved with it. No commit marker is in the pipeline, the
+drain pointer is 1024 in the final pass and not above the read pointer before it, and the flags of the
+head and the spare agree with the record for the watched line (the dirty bit and the unit match
+exactly, the drain flag exactly while the line is clean). The stage 2 dirty bit of the watched line
+is exact as well. These invariants read the stage 3 queue and the stage 2 registers through ports
+that Yosys's ``expose`` adds to the unit. The base case of depth 6 reaches the race of the patch, which
+needs 5 cycles from reset: the record start, a read pair, the drain pair of the line while a request
+for it is in stage 2, the issue and the stage 4 register.
+
+.. code-block:: text
+
+   PROTOCOL PROOF PASSED: rtl/, remap_stage (m6_redirect.conf): while a record is active and no
+   commit marker has come, every demand for X or Y goes to the old frame until its line is below the
+   drain pointer and clean, and to the other frame after, in 42 s
+
+On ``flag_bypass_bad`` the invariant on the head's flags fails first. With the invariants taken out,
+a bounded run of depth 8 (``m6_redirect_frame.conf``) fails the frame check. A demand for Y on the
+watched line is in stage 2 in the cycle that the drain pair of its line is accepted, loads a drain flag
+of 0, and leaves stage 4 in the next cycle for Y's old frame although the line has moved.
+
+.. code-block:: text
+
+   m6-flag_bypass_bad, exit 1 as expected: PROTOCOL PROOF FAILED: ... counterexample at
+     m6_redirect_check.sv:350.7-350.33, ... in 3 s
+   m6-flag_bypass_bad-frame, exit 1 as expected: PROTOCOL PROOF FAILED: ... counterexample at
+     m6_redirect_check.sv:323.7-323.69, ... in 2 s
+
+Before the invariants we tried ``abc pdr`` on the same checker, which had no answer after 5 to 15
+minutes on the RTL or on the patch. Not covered: the commit and the requests behind its marker, which
+read the table's new row; the table itself; the dirty bits of lines other than the watched one; the
+read flag and the dirty marks as such, which only enter through the watched line's dirty bit (M7 is the
+row of the marks); and the real engine, whose offers the model allows more freely than it makes them.
 
 Weaker rules
 ------------
@@ -261,16 +423,20 @@ fails. The RTL itself was not changed. The runs use the simulator on a copy of t
 
 .. code-block:: text
 
-   make bench-cases-bad              # every patch, or CASE=idle_bad for one
-   landing_bad +test=reset_channel: BENCH FAIL
-   idle_bad +test=reset_core: BENCH FAIL
+   make bench-cases-bad              # every case, or CASE=idle_bad for one
    early_beats_bad +test=reset_core: BENCH FAIL
    flag_bypass_bad +test=copy: BENCH FAIL
-   offer_mark_bad +test=copy: no BENCH FAIL
-   staging_reuse_bad +test=copy: no BENCH FAIL
+   idle_bad +test=reset_core: BENCH FAIL
+   landing_bad +test=reset_channel: BENCH FAIL
    table_write_bad +test=home: BENCH FAIL
+   flag_bypass_bad: prove-case-m6        (passes on rtl/, fails on the patch)
+   landing_bad: prove-case-m3
+   offer_mark_bad: prove-case-m7
+   staging_reuse_bad: prove-case-m2
+   PROTOCOL CASES CAUGHT
 
-The target exits with an error while M7 and M2 are missed, and they stay listed as misses.
+The target fails if a bench run passes on its patch, or if a proof fails on the RTL or passes on its
+patch. It runs in ``make signoff`` and in CI.
 
 Bench runs
 ----------

@@ -1,13 +1,13 @@
 # PROTOCOL PROOFS OF ROWS M3 AND M6
 # Each row's property must hold on rtl/ and fail on the row's weaker-rule patch, with one line for each
 # run. What each property assumes is in runs/protocol_cases.rst.
-PROTOCOL_PROOF := scripts/proofs/protocol/m3_m6_prove.sh
+M3_M6_PROOF := scripts/proofs/protocol/m3_m6_prove.sh
 PROTOCOL_PROOF_OUT := $(BUILD)/proofs/protocol
-PROTOCOL_PROOF_SECONDS ?= 900
+M3_M6_PROOF_SECONDS ?= 900
 
 # $(1) configuration, $(2) patch or - for rtl/, $(3) run name, $(4) exit code expected (0 holds, 1 fails)
 define expect_protocol
-line=$$($(PROTOCOL_PROOF) $(1) $(2) $(PROTOCOL_PROOF_OUT)/$(3) $(PROTOCOL_PROOF_SECONDS)); code=$$?; \
+line=$$($(M3_M6_PROOF) $(1) $(2) $(PROTOCOL_PROOF_OUT)/$(3) $(M3_M6_PROOF_SECONDS)); code=$$?; \
 if [ $$code = $(4) ]; then echo "$(3), exit $$code as expected: $$line"; \
 else echo "$(3), exit $$code where $(4) was expected: $$line"; failed=1; fi
 endef
