@@ -73,7 +73,8 @@ bench-4state:
 # (scripts/proofs/protocol). CASE=NAME runs one of them.
 PROTOCOL_CASES := landing_bad:reset_channel idle_bad:reset_core early_beats_bad:reset_core flag_bypass_bad:copy \
 	table_write_bad:home
-PROTOCOL_PROOF_CASES := staging_reuse_bad:prove-case-m2 offer_mark_bad:prove-case-m7
+PROTOCOL_PROOF_CASES := staging_reuse_bad:prove-case-m2 landing_bad:prove-case-m3 flag_bypass_bad:prove-case-m6 \
+	offer_mark_bad:prove-case-m7
 CASE ?= $(sort $(foreach case,$(PROTOCOL_CASES) $(PROTOCOL_PROOF_CASES),$(firstword $(subst :, ,$(case)))))
 
 .PHONY: bench-cases-bad
@@ -279,6 +280,7 @@ prove-func-cuts-bad: $(BUILD)/channel_port/results/6_final.def
 # fail (scripts/proofs/mutants/mutants.mk).
 include scripts/proofs/mutants/mutants.mk
 include scripts/proofs/protocol/protocol_m2_m7.mk
+include scripts/proofs/protocol/protocol_m3_m6.mk
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
