@@ -147,12 +147,12 @@ now carries, and the test or run that covers it. Later faults are added at the e
      - The final pass refills a staging row whose drain beat the controller has not yet taken.
      - medium
      - A final batch, the commit and the next swap's first fill wait for the buffer's last drain beat.
-     - message model
+     - message model; unit proof ``prove-case-m2`` on the copy, dirty map and write queue
    * - M3
      - A channel reset with a full landing register: the port reloads its credit and sends over it.
      - high
      - The top empties that landing register without a credit pulse when the port's ready falls.
-     - message model
+     - message model; unit proof ``prove-case-m3`` on the landing registers
    * - M4
      - A planned reset right after a commit flushes the swap's last drain writes, so both units hold each
        other's lines.
@@ -171,13 +171,13 @@ now carries, and the test or run that covers it. Later faults are added at the e
        and goes to the old frame after the data moved.
      - high
      - Flags loaded at E3 take the events of their load cycle.
-     - pipeline model
+     - pipeline model; unit proof ``prove-case-m6`` on the remap stage
    * - M7
      - A drain offer is formed in the cycle a demand write marks its line dirty, and the stale copy is
        drained over the new write.
      - high
      - Offers are formed from the dirty map's next value.
-     - pipeline model
+     - pipeline model; unit proof ``prove-case-m7`` on the copy and dirty map
    * - M8
      - Firmware writes the table between the selection read and the commit, and the commit writes the
        old row back.
