@@ -523,6 +523,9 @@ taps and fill, as the cell census of the own checks counts them.
 Synthesis and routed counts are from signoff-port-6 and signoff-top-9 (commit 6f57926). The block places
 about 171,000 cells against the 208,000 of the requirements (8 x 24,000 + 16,000), 18% fewer. The eight
 ports come to 118,000 cells fewer at synthesis than estimated, and the top's own logic to 26,500 more.
+In the release run (signoff-port-7 and signoff-top-10, commit 3c91ca7) the synthesis counts are the
+same, and the port, placed at a density of 0.64, routes with 12,057 cells and the top with 69,735, so
+the block holds 166,191.
 
 The flow adds these cells between synthesis and the routed database, counted by instance name in the
 final DEF of each level of the same runs:

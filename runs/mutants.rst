@@ -56,7 +56,9 @@ Results with the new check, each run with its own output folder:
 
 The whole sign-off runs of commit 6f57926, whose testbench drives three more protocol races
 (``runs/protocol_cases.rst``), gave the same result: top 29 of 30 and 19 of 20 in control logic, with
-survivors 28 and 106; port 29 of 30 and 20 of 20, with survivor 15; coverage as above.
+survivors 28 and 106; port 29 of 30 and 20 of 20, with survivor 15; coverage as above. The release run
+of commit 3c91ca7, whose controller model checks the write-data latency, gave top 29 of 30 and 19 of
+20, with survivors 28 and 106, and port 30 of 30 and 20 of 20.
 
 On a copy of the RTL with mutant 111 applied, ``home`` failed with seeds 1 to 8 on ``SMP_DROP rose by 0``,
 where the RTL itself passed with each of them.

@@ -46,3 +46,7 @@ route-port-4,2026-12-26,6f57926,channel_port,GDS,15.0,0.0,,10,,,,fresh clone bui
 route-top-10,2026-12-26,6f57926,honolulu_tme,GDS,54.2,0.0,,479,,,,fresh clone built by make signoff; three unloaded repeaters removed before detailed placement; hold buffers 1117 + 1932 + 302
 signoff-port-6,2026-12-26,6f57926,channel_port,signoff,15.2,0.0,5.1,,0,2611,12850,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; same figures as signoff-port-5
 signoff-top-9,2026-12-26,6f57926,honolulu_tme,signoff,53.0,0.0,6.4,,0,9046.6,68541,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone (103 minutes in all; every own step passed); power 204.85 mW
+route-port-5,2026-12-26,3c91ca7,channel_port,GDS,19.2,0.0,,6,,,,fresh clone built by make signoff; PLACE_DENSITY 0.64; hold buffers 1751 + 176
+route-top-11,2026-12-26,3c91ca7,honolulu_tme,GDS,25.3,0.0,,509,,,,fresh clone built by make signoff; route ECO on the extracted wires of each corner with 5 ps; hold buffers 1348 + 2376 + 306
+signoff-port-7,2026-12-26,3c91ca7,channel_port,signoff,20.5,0.0,2.2,,0,2550.6,12057,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; release 1.0; power 2.348 mW at SS
+signoff-top-10,2026-12-26,3c91ca7,honolulu_tme,signoff,40.6,0.0,2.8,,0,9347.5,69735,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone (93 minutes in all; every own step passed); release 1.0; power 195.50 mW at SS
