@@ -338,8 +338,8 @@ credit failure is the race of the row. A beat waiting in the landing register wh
 stays there through the flush, is taken once ``port_ready`` rises again, and its credit pulse reaches
 the port on top of the reloaded credit, so the port holds two credits. The run without the beat-number
 check (``m3_landing_credit.conf``) must find that race, and failed on the credit check. A bounded run of
-depth 40 that we made by hand outside the target, with the credit check also taken out, failed the
-ready-period check at step 15.
+depth 40 outside the target, with the credit check also taken out, failed the ready-period check at
+step 15.
 
 .. code-block:: text
 
