@@ -1,0 +1,134 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 3c91ca7. Its figures come from one run of
+``make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder,
+followed by the release bars of the sign-off command at each level on that build.
+
+Run
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+     - Result
+   * - synthesis of both levels
+     - 4
+     - under a minute
+     - netlists of 9,250 and 42,538 cells
+   * - flow of both levels to GDS, port views
+     - 8
+     - 7 minutes
+     - port 12,057 cells, top 69,735
+   * - ``signoff run`` on ``channel_port``, ``--record``
+     - 8
+     - 14 minutes
+     - ``SIGNOFF PASS channel_port: 27 passed``
+   * - ``signoff run`` on ``honolulu_tme``, ``--record``
+     - 8
+     - 61 minutes
+     - ``SIGNOFF PASS honolulu_tme: 29 passed``
+   * - own checks, floorplan and scan checks, scan simulations, cut proofs, mutant proofs, protocol
+       cases, each with its bad case
+     - 4
+     - 11 minutes
+     - every step passed
+   * - whole ``make signoff``
+     -
+     - 93 minutes (5,601 s)
+     - ``ALL SIGN-OFF STEPS PASSED``
+
+The checks that had nothing to judge were, at the port, frozen, macros, antenna, rebuilt, levels,
+faults and record, and at the top frozen, antenna, rebuilt, faults and record. Their reasons, as the
+reports give them: the configuration freezes nothing, the kit has no antenna rules, no ``[[rebuilt]]``
+view and no ``[[fault]]`` is listed, the port holds no macro or hardened block, and under ``--record``
+the 15 main figures of each level were written to ``runs/signoff.csv``, not compared. No step failed,
+and none was left out.
+
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release`` then ran on the port (14 minutes) and on the top (54
+minutes), each with its own ``--out`` and 8 threads, on the same build. Both passed, the record check
+now comparing every main figure with the ``runs/signoff.csv`` that the run had written. The lines that
+they printed, without their notes:
+
+.. code-block:: text
+
+   signoff 1.6d: channel_port (block, asap7); logs in build/signoff/release-channel_port
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 9 s
+   PASS  grid         7 of 7 items passed, 19 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  equiv        5 of 5 items passed, 56 s
+   PASS  parasitics   3 of 3 items passed, 59 s
+   PASS  electrical   13 of 13 items passed, 62 s
+   PASS  slack        36 of 36 items passed, 63 s
+   PASS  corners      11 of 11 items passed, 67 s
+   PASS  lvs          7 of 7 items passed, 74 s
+   PASS  routing      6 of 6 items passed, 229 s
+   PASS  constrained  19 of 19 items passed, 267 s
+   PASS  clocks       13 of 13 items passed, 267 s
+   PASS  exceptions   3 of 3 items passed, 267 s
+   PASS  sdc          22 of 22 items passed, 268 s
+   PASS  rtl          5 of 5 items passed, 385 s
+   PASS  crossings    8 of 8 items passed, 409 s
+   PASS  bench        15 of 15 items passed, 421 s
+   PASS  coverage     3 of 3 items passed, 449 s
+   PASS  power        5 of 5 items passed, 598 s
+   PASS  drc          3 of 3 items passed, 693 s
+   PASS  ir           2 of 2 items passed, 694 s
+   PASS  mutants      2 of 2 items passed, 851 s
+   PASS  gatesim      20 of 20 items passed, 858 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS channel_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   
+   signoff 1.6d: honolulu_tme (block, asap7); logs in build/signoff/release-honolulu_tme
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 47 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    7 of 7 items passed, 59 s
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  crossings    9 of 9 items passed, 131 s
+   PASS  coverage     3 of 3 items passed, 141 s
+   PASS  bench        23 of 23 items passed, 155 s
+   PASS  parasitics   3 of 3 items passed, 285 s
+   PASS  electrical   13 of 13 items passed, 285 s
+   PASS  slack        42 of 42 items passed, 287 s
+   PASS  corners      11 of 11 items passed, 287 s
+   PASS  macros       19 of 19 items passed, 297 s
+   PASS  lvs          7 of 7 items passed, 567 s
+   PASS  power        13 of 13 items passed, 750 s
+   PASS  rtl          6 of 6 items passed, 1198 s
+   PASS  equiv        6 of 6 items passed, 1269 s
+   PASS  gatesim      20 of 20 items passed, 1279 s
+   PASS  ir           2 of 2 items passed, 1400 s
+   PASS  routing      6 of 6 items passed, 1414 s
+   PASS  mutants      2 of 2 items passed, 2659 s
+   PASS  clocks       13 of 13 items passed, 2919 s
+   PASS  exceptions   3 of 3 items passed, 2919 s
+   PASS  constrained  19 of 19 items passed, 2926 s
+   PASS  sdc          30 of 30 items passed, 2928 s
+   PASS  drc          3 of 3 items passed, 3235 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS honolulu_tme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+After the run
+-------------
+
+* ``make views`` wrote the hand-off views of both levels in 42 s without rerunning a stage of the flow
+  (the GDS files kept the flow's dates). The top's LEF is closed over the L on M1 to M7 only.
+* ``make pin-table``, ``make pin-table-bad`` and ``make clock-insertion`` gave the pin and insertion
+  tables of the integration notes. The pin table is the same as the one drawn from the 6f57926 layout.
+* ``make images final-images`` drew the layout pictures in ``runs/``.
+* ``.ci/run`` in a fresh clone of commit 1552f65, which adds one change to the integration notes, with
+  an empty ``HOME`` and 4 threads, passed in 2,251 s.
