@@ -55,12 +55,20 @@ close $handle
 set hold_area 0.0
 set class_area [dict create scan 0.0 macro 0.0 boundary 0.0 internal 0.0]
 set class_count [dict create scan 0 macro 0 boundary 0 internal 0]
+set group_area [dict create]
+set group_count [dict create]
 foreach inst $hold_cells {
   set cell_size [area [$inst getMaster]]
   set hold_area [expr {$hold_area + $cell_size}]
-  set class [buffer_class $inst $hold_pattern]
+  set class [buffer_class $inst $hold_pattern groups]
   dict set class_area $class [expr {[dict get $class_area $class] + $cell_size}]
   dict incr class_count $class
+  # A boundary buffer counts once, under all the groups of ports and block pins that its cone reaches
+  if {$class eq "boundary"} {
+    set groups [join $groups " + "]
+    dict incr group_count $groups
+    dict set group_area $groups [expr {([dict exists $group_area $groups] ? [dict get $group_area $groups] : 0.0) + $cell_size}]
+  }
 }
 set hold_pct [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 100.0}]
 set handle [open $results/hold_area.txt w]
@@ -77,6 +85,12 @@ foreach class {scan macro boundary internal} {
 }
 close $handle
 
+# The boundary buffers split by the groups of ports and block pins in their cones
+set handle [open $results/hold_ports.tsv w]
+foreach groups [lsort [dict keys $group_count]] {
+  puts $handle [format "%s\t%d\t%.2f" $groups [dict get $group_count $groups] [dict get $group_area $groups]]
+}
+close $handle
 
 # UNLOADED CELLS
 # Every standard cell must drive a load, a port or a block pin from at least one output.

@@ -69,27 +69,28 @@ session_failed = { echo "session failed, see $(1):"; tail -n 20 $(1); }
 .PHONY: own-checks own-checks-bad
 own-checks: own-flat-timing own-clock-trees own-hold-buffers own-slvt own-unloaded own-port-floorplan own-four-state \
 	own-four-state-netlist own-latency own-clock-slew
-own-checks-bad: own-flat-timing-bad own-clock-trees-bad own-hold-buffers-bad own-slvt-bad own-unloaded-bad own-port-floorplan-bad \
+own-checks-bad: own-flat-timing-bad own-core-budget-bad own-clock-trees-bad own-hold-buffers-bad own-slvt-bad own-unloaded-bad own-port-floorplan-bad \
 	own-four-state-bad own-four-state-netlist-bad own-latency-bad own-clock-slew-bad
 
 # FLAT TIMING AND CLOCK TREES
 # One session for each mode and corner, on the top's netlist with the port's netlist in every copy.
-# $(1) mode, $(2) corner, $(3) results folder, $(4) top SDC
+# $(1) mode, $(2) corner, $(3) results folder, $(4) top SDC, $(5) port SDC if not the committed one
 define flat_session
 @mkdir -p $(3) && echo "flat session $(1) $(2) on $(4), log in $(3)/session.log"
 @LIB_FILES="$(call check_libs,$(2))" MODE=$(1) CORNER=$(2) RESULTS=$(3) \
 	TOP_NETLIST=$(TOP_NETLIST) PORT_NETLIST=$(PORT_NETLIST) \
 	TOP_SPEF=$(TOP_PARASITICS)/$(2).spef PORT_SPEF=$(PORT_PARASITICS)/$(2).spef \
-	TOP_SDC=$(4) PORT_SDC=constraints/channel_port.$(1).sdc \
+	TOP_SDC=$(4) PORT_SDC=$(if $(5),$(5),constraints/channel_port.$(1).sdc) \
 	CORE_INSERTION_PS=$(CORE_INSERTION_PS) CORE_SKEW_PS=$(CORE_SKEW_PS) \
 	CHANNEL_INSERTION_PS=$(CHANNEL_INSERTION_PS) CHANNEL_SKEW_PS=$(CHANNEL_SKEW_PS) \
 	$(check_router) scripts/signoff/flat_timing.tcl > $(3)/session.log 2>&1 || $(call session_failed,$(3)/session.log)
 endef
 
-FLAT_RESULTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_OUT)/flat/$(mode).$(corner)/timing.txt))
+FLAT_RESULTS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS_OUT)/flat/$(mode).$(corner)/timing.txt \
+	$(CHECKS_OUT)/flat/$(mode).$(corner)/budgets.txt))
 CLOCK_RESULTS := $(foreach corner,$(CHECK_CORNERS),$(CHECKS_OUT)/flat/func.$(corner)/clocks.txt)
 
-.PHONY: own-flat-sessions own-flat-timing own-clock-trees own-flat-timing-bad own-clock-trees-bad
+.PHONY: own-flat-sessions own-flat-timing own-clock-trees own-flat-timing-bad own-core-budget-bad own-clock-trees-bad
 own-flat-sessions: $(CHECK_SEQ_LIBS)
 	@rm -rf $(CHECKS_OUT)/flat
 	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
@@ -105,6 +106,15 @@ own-clock-trees: own-flat-sessions
 own-flat-timing-bad: $(call check_seq_libs,SS)
 	$(call flat_session,func,SS,$(CHECKS_OUT)/bad/flat_timing,tests/cases/flat_timing_bad/honolulu_tme.func.sdc)
 	@$(call check_misses,$(CHECKS_OUT)/bad/flat_timing/timing.txt)
+
+# A port SDC that takes a core_* promise later than the top's earliest arrival must fail the budget check.
+CORE_BUDGET_BAD := $(CHECKS_OUT)/bad/core_budget
+own-core-budget-bad: $(call check_seq_libs,FF)
+	@mkdir -p $(CORE_BUDGET_BAD)
+	sed 's/-min [0-9.]* $$core_inputs/-min 60 $$core_inputs/' constraints/channel_port.func.sdc > $(CORE_BUDGET_BAD)/channel_port.func.sdc
+	grep -q -- '-min 60 $$core_inputs' $(CORE_BUDGET_BAD)/channel_port.func.sdc
+	$(call flat_session,func,FF,$(CORE_BUDGET_BAD),constraints/honolulu_tme.func.sdc,$(CORE_BUDGET_BAD)/channel_port.func.sdc)
+	@$(call check_misses,$(CORE_BUDGET_BAD)/budgets.txt)
 
 own-clock-trees-bad: $(call check_seq_libs,SS)
 	$(call flat_session,func,SS,$(CHECKS_OUT)/bad/clock_trees,tests/cases/clock_trees_bad/honolulu_tme.func.sdc)

@@ -120,6 +120,128 @@ proc tree_items {clock arrivals group insertion_limit skew_limit} {
     "$::corner $clock skew over $group: [ps $skew] ps, [ps $early] to [ps $late] (at most $skew_limit)"
 }
 
+# CORE-SIDE BUDGETS
+# Each copy of the port is timed alone with a minimum delay at each core_* pin, against its own mean
+# clock arrival at its registers, and the top promises that delay. For every core_* input of each copy:
+# the earliest arrival at the pin, derates in, less the copy's mean arrival of the delay's clock at its
+# registers (midway between early and late, as the port's SDC counts it), against the minimum input
+# delay that the port's SDC gives the pin. For each copy's earliest pin the figure is split into the
+# launching register's clock arrival against the mean, its clock-to-output, and the wires and buffers
+# to the pin. The core_* outputs' earliest arrivals against the mean are noted, not judged.
+proc arrival_min {pin} {
+  set times {}
+  foreach property {arrival_min_rise arrival_min_fall} {
+    set time [get_property $pin $property]
+    if {[string is double -strict $time] && abs($time) < 1e9} {
+      lappend times $time
+    }
+  }
+  expr {[llength $times] ? [tcl::mathfunc::min {*}$times] : ""}
+}
+
+proc copy_means {clock} {
+  set sums [dict create]
+  foreach pin [flop_clock_pins $clock] {
+    if {![regexp {^(u_port\[[0-7]\])/} [get_full_name $pin] -> port]} {
+      continue
+    }
+    set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    dict lappend sums $port $middle
+  }
+  dict map {port times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
+}
+
+# The launching register's clock arrival, its clock-to-output and the wires and buffers to pin, on the
+# shortest path through pin
+proc launch_split {pin arrival} {
+  set paths [find_timing_paths -path_delay min -through $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set points [get_property [lindex $paths 0] points]
+  set start [get_property [lindex $points 0] pin]
+  set output_time [get_property [lindex $points 0] arrival]
+  set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $start] -filter "lib_pin_name == CLK"]
+  if {[llength $clock_pin] != 1} {
+    return [list [get_full_name $start] "" "" [expr {$arrival - $output_time}]]
+  }
+  set clock_time [get_property $clock_pin arrival_min_rise]
+  list [get_full_name $start] $clock_time [expr {$output_time - $clock_time}] [expr {$arrival - $output_time}]
+}
+
+set lines {}
+set means [dict create]
+set earliest [dict create]
+set outputs_earliest [dict create]
+set judged 0
+set untimed 0
+set table [open $results/budgets.tsv.part w]
+dict for {pin entry} $::port_sdc::delays {
+  lassign $entry kind clock budget
+  if {![regexp {^(u_port\[[0-7]\])/core_} $pin -> port]} {
+    continue
+  }
+  if {![dict exists $means $clock]} {
+    dict set means $clock [copy_means $clock]
+  }
+  if {![dict exists $means $clock $port]} {
+    check 0 "$mode $corner $pin: no register of $port is clocked by $clock"
+    continue
+  }
+  set arrival [arrival_min [get_pins $pin]]
+  if {$arrival eq ""} {
+    incr untimed
+    continue
+  }
+  set offset [expr {$arrival - [dict get $means $clock $port]}]
+  puts $table [join [list $pin $kind $clock [ps $offset] $budget] "\t"]
+  set record [list $offset $pin $arrival $budget $clock]
+  if {$kind eq "input"} {
+    incr judged
+    if {![dict exists $earliest $port] || $offset < [lindex [dict get $earliest $port] 0]} {
+      dict set earliest $port $record
+    }
+  } elseif {![dict exists $outputs_earliest $port] || $offset < [lindex [dict get $outputs_earliest $port] 0]} {
+    dict set outputs_earliest $port $record
+  }
+}
+close $table
+file rename -force $results/budgets.tsv.part $results/budgets.tsv
+if {$judged == 0 && $untimed > 0 && $mode ne "func"} {
+  note "--   $mode $corner: none of the $untimed core_* pins of the copies has an arrival, since both levels cut the functional pins in this mode, so no budget is judged"
+} else {
+  check [expr {[dict size $earliest] == [llength $ports]}] \
+    "$mode $corner: core_* input budgets read for [dict size $earliest] of [llength $ports] copies ($judged pins, $untimed with no arrival)"
+}
+set offsets {}
+foreach port [lsort -dictionary [dict keys $earliest]] {
+  lassign [dict get $earliest $port] offset pin arrival budget clock
+  lappend offsets $offset
+  set mean [dict get $means $clock $port]
+  check [expr {$offset >= $budget}] \
+    "$mode $corner $port earliest core_* input [ps $offset] ps after the copy's mean $clock arrival ([ps $mean] ps), at $pin (budget at least $budget)"
+  lassign [launch_split [get_pins $pin] $arrival] start clock_time clock_to_output wires
+  if {$start eq ""} {
+    note "--   $mode $corner $port: no timed path through $pin"
+  } elseif {$clock_time eq ""} {
+    note "--   $mode $corner $port: from $start, [ps $wires] ps of wires and cells to the pin"
+  } else {
+    note "--   $mode $corner $port: from $start, clock [ps [expr {$clock_time - $mean}]] ps against the mean, clock-to-output [ps $clock_to_output] ps, wires and cells [ps $wires] ps"
+  }
+}
+if {[llength $offsets]} {
+  set sorted [lsort -real $offsets]
+  note "--   $mode $corner earliest core_* input over the copies: [ps [lindex $sorted 0]] ps against the mean, spread [ps [expr {[lindex $sorted end] - [lindex $sorted 0]}]] ps ([join [lmap offset $offsets { ps $offset }] " "])"
+}
+foreach port [lsort -dictionary [dict keys $outputs_earliest]] {
+  lassign [dict get $outputs_earliest $port] offset pin arrival budget clock
+  note "--   $mode $corner $port earliest core_* output [ps $offset] ps after the copy's mean $clock arrival, at $pin (the port's minimum output delay $budget)"
+}
+set handle [open $results/budgets.txt.part w]
+puts $handle [join $lines "\n"]
+close $handle
+file rename -force $results/budgets.txt.part $results/budgets.txt
+
 if {$mode eq "func"} {
   set lines {}
   unset_timing_derate

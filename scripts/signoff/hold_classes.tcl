@@ -28,8 +28,13 @@ proc driver_class {iterm} {
 }
 
 # Walks from inst forward to the register, block and port pins that it reaches through combinational
-# cells, and backward to those that reach it.
-proc buffer_class {inst pattern} {
+# cells, and backward to those that reach it. The groups of the level's ports and of the block pins in
+# the cone go into the variable named by groups_name, where one is given.
+proc buffer_class {inst pattern {groups_name ""}} {
+  if {$groups_name ne ""} {
+    upvar 1 $groups_name groups
+  }
+  set groups {}
   set found {}
   set seen [dict create [$inst getName] 1]
   set forward [list $inst]
@@ -43,6 +48,7 @@ proc buffer_class {inst pattern} {
       set net [$iterm getNet]
       if {[llength [$net getBTerms]]} {
         lappend found boundary
+        lappend groups {*}[lmap bterm [$net getBTerms] { port_group $bterm }]
       }
       foreach sink [$net getITerms] {
         if {![$sink isInputSignal]} {
@@ -52,6 +58,9 @@ proc buffer_class {inst pattern} {
         set master [$next getMaster]
         if {[$master isBlock] || [sequential $master]} {
           lappend found [sink_class $sink]
+          if {[$master isBlock]} {
+            lappend groups [pin_group $sink]
+          }
         } elseif {![dict exists $seen [$next getName]]} {
           dict set seen [$next getName] 1
           lappend forward $next
@@ -70,6 +79,7 @@ proc buffer_class {inst pattern} {
       set net [$iterm getNet]
       if {[llength [$net getBTerms]]} {
         lappend found boundary
+        lappend groups {*}[lmap bterm [$net getBTerms] { port_group $bterm }]
       }
       foreach driver [$net getITerms] {
         if {![$driver isOutputSignal]} {
@@ -79,6 +89,9 @@ proc buffer_class {inst pattern} {
         set master [$previous getMaster]
         if {[$master isBlock] || [sequential $master]} {
           lappend found [driver_class $driver]
+          if {[$master isBlock]} {
+            lappend groups [pin_group $driver]
+          }
         } elseif {![dict exists $seen [$previous getName]]} {
           dict set seen [$previous getName] 1
           lappend backward $previous
@@ -86,12 +99,29 @@ proc buffer_class {inst pattern} {
       }
     }
   }
+  set groups [lsort -unique $groups]
   foreach class {scan macro boundary} {
     if {$class in $found} {
       return $class
     }
   }
   return internal
+}
+
+# The group of a level port by its name's prefix and its direction, such as "core_* inputs", and of a
+# block's pin, such as "channel_port core_* outputs"
+proc name_group {name direction} {
+  set prefix [expr {[regexp {^([A-Za-z]+)_} $name -> head] ? "${head}_*" : $name}]
+  return "$prefix [expr {$direction eq "OUTPUT" ? "outputs" : "inputs"}]"
+}
+
+proc port_group {bterm} {
+  name_group [$bterm getName] [$bterm getIoType]
+}
+
+proc pin_group {iterm} {
+  set mterm [$iterm getMTerm]
+  return "[[$mterm getMaster] getName] [name_group [$mterm getName] [$mterm getIoType]]"
 }
 
 # Start and end pins of each class, for the timer

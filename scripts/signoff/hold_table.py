@@ -39,6 +39,14 @@ for level in ("channel_port", "honolulu_tme"):
     if (level, "internal") in buffers:
         count, area = buffers[level, "internal"]
         print("%s: %d hold buffers of %.2f um2 lie only on paths between the level's own registers" % (level, count, area))
+for level in ("channel_port", "honolulu_tme"):
+    split = arguments.census / level / "hold_ports.tsv"
+    if not split.exists():
+        missing.append(split)
+        continue
+    for line in split.read_text().splitlines():
+        groups, count, area = line.split("\t")
+        print("%s: %s boundary hold buffers of %s um2 on paths with %s" % (level, count, area, groups))
 for path in missing:
     print("MISS no result in %s, whose session failed" % path)
 sys.exit(1 if missing or not rows else 0)

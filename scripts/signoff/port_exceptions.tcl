@@ -11,16 +11,56 @@ namespace eval ::port_sdc {
   variable applied 0
   variable skipped {}
 
+  variable delays {}
+
   foreach command {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
                    set_clock_transition set_propagated_clock set_case_analysis set_timing_derate
                    set_driving_cell set_load set_input_transition set_max_transition set_max_capacitance
-                   set_max_fanout set_input_delay set_output_delay} {
+                   set_max_fanout} {
     proc $command {args} {}
   }
 
   # The top's SDC has read the sign-off's SDC procedures already, and port delays are not applied here.
+  # Their minimum values are kept, by the copy's pin, for the flat session's budget checks: delays is a
+  # dict {pin {input|output {clock ps}}}.
   proc source {file} {}
-  proc at_mean_arrival {clock} { return {} }
+  proc at_mean_arrival {clock} { return [list -clock $clock] }
+
+  proc port_delay {kind words} {
+    variable delays
+    set clock ""
+    set min 0
+    set max 0
+    set values {}
+    for {set i 0} {$i < [llength $words]} {incr i} {
+      set word [lindex $words $i]
+      switch -- $word {
+        -clock {
+          variable channel_clock
+          set clock [lindex $words [incr i]]
+          set clock [expr {$clock eq "clk_ch" ? $channel_clock : $clock}]
+        }
+        -min { set min 1 }
+        -max { set max 1 }
+        -reference_pin - -clock_fall - -add_delay - -network_latency_included - -source_latency_included {
+          if {$word eq "-reference_pin"} { incr i }
+        }
+        default { lappend values $word }
+      }
+    }
+    if {[llength $values] != 2} {
+      error "port_exceptions: set_${kind}_delay $words is not read"
+    }
+    lassign $values delay objects
+    if {$min || !$max} {
+      foreach object $objects {
+        dict set delays [::get_full_name $object] [list $kind $clock $delay]
+      }
+    }
+  }
+
+  proc set_input_delay {args} { port_delay input $args }
+  proc set_output_delay {args} { port_delay output $args }
 
   proc inside {patterns} {
     variable prefix
