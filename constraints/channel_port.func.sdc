@@ -33,11 +33,19 @@ set_max_transition 320 [current_design]
 
 # CORE INTERFACE
 # The top registers both ends of every core_* wire and takes half the period for its side.
-set core_inputs [get_ports -filter "direction == input" {core_* scan_in*}]
+set core_inputs [get_ports -filter "direction == input" {core_*}]
+set scan_inputs [get_ports -filter "direction == input" {scan_in*}]
 set core_outputs [get_ports -filter "direction == output" {core_* scan_out*}]
 set core_outside [at_mean_arrival clk_core]
-set_input_delay {*}$core_outside -max 471 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -max 471 [concat $core_inputs $scan_inputs]
+# The top launches every core_* input from its own registers, so their earliest arrival is a promise of
+# the top: 5 ps after the mean clock arrival at the port's registers, from the earliest arrival over the
+# eight copies of release 1.0, 7.3 ps at FF, less 2.3 ps for a rebuilt top (Honolulu-TME plan, Sizes
+# and margins). The hold uncertainty stays whole.
+set_input_delay {*}$core_outside -min 5 $core_inputs
+# The scan inputs keep 0. The outputs keep 0 too: no output path of the port needs a hold buffer for it,
+# and the top repairs the hold of its own capture registers once.
+set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max 471 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 

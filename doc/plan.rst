@@ -662,6 +662,12 @@ Margins
      - the route ECO
      - Its hold buffers had left pins at 365 ps and then 326 ps of slew, and sign-off reads slews about
        2% over the ECO's extraction.
+   * - ``core_*`` minimum input delay
+     - 5 ps after the port's mean ``clk_core`` arrival at its registers
+     - the port's func SDC, and the port's ``core_*`` entry in its sign-off configuration
+     - The top launches every ``core_*`` input from its own registers, so the earliest arrival is known
+       from its layout. Flat on release 1.0, with the 5% derates in, it was 7.3 ps after the mean at FF
+       at the earliest copy (``u_port[7].core_req_valid``) and 38.5 ps at SS. See Core-side budget.
    * - top tree skew bound
      - 50 ps (``-max_skew``)
      - the top's tree settings
@@ -670,3 +676,42 @@ Margins
        6f57926 run).
 
 The IR drop budget and its split between the levels are given in Floorplan and power.
+
+Core-side budget
+~~~~~~~~~~~~~~~~
+
+The port is signed off alone, so its inputs take a minimum delay against its own mean clock arrival
+at its registers. For the ``ch_*`` inputs that delay is the specification's, 0, since the controller's
+launch is not known. The ``core_*`` inputs are launched by the top's transport, whose last stage
+(``u_transport.stage5_*``) stands at the legs of the L, so their earliest arrival is a figure of the
+top's layout and the port need not repair hold against an earlier one.
+
+Measured flat on the layouts of release 1.0 (run record Core-side hold budget), with the 5% derates in
+and the launching registers' clocks taken early, the earliest ``core_*`` arrival of each copy lay 7.3 to
+37.0 ps after that copy's mean at FF, and 38.5 to 94.9 ps after it at SS. The top's clock-to-output
+(37.4 to 39.1 ps at FF) and wires (7.7 to 23.6 ps) are mostly taken back by its tree, which clocks the
+transport's last stage 22.7 to 39.7 ps ahead of the copies' mean; some 17 ps of that is the early
+derate on about 340 ps of shared insertion, which the promise counts in full.
+
+The budget is one minimum input delay of 5 ps for every ``core_*`` input:
+
+* the earliest arrival over the eight copies, 7.3 ps at FF, where the copies share one SDC, so the
+  spread between them (29.8 ps at FF) needs no share of its own beyond taking the earliest copy;
+* less 2.3 ps for changes of the top's layout: the top is rebuilt on the port's new views, its tree
+  balanced again against the port's new insertion;
+* the 8 ps hold uncertainty stays in the port's SDC in full, and the derates stay at 5%.
+
+At SS the same pins arrive 31 ps later still, so the fast corner binds. The figure is small because
+the transport's registers are clocked early; a later launch would buy more, but the stage before them
+would then need hold delay of its own.
+
+The same reasoning does not pay at the ``core_*`` outputs. They reach the pins 20.4 to 27.1 ps after the
+mean at FF with no hold buffer in the port, since the minimum output delay of 0 costs the port
+nothing; the hold repair that the top's capture registers need stands in the top once (807 buffers in
+release 1.0). A minimum output delay below 0 would move that repair into each copy and recover no
+area, so the outputs keep 0.
+
+The figure is a promise of the top: no ``core_*`` launch may reach a port's pin earlier than 5 ps after
+that port's mean ``clk_core`` arrival at its registers. The flat session judges it on every copy at SS
+and FF (``make own-flat-timing``, ``budgets.txt``), and the Honolulu-TME integration notes (Clocks) give it to whoever
+rebuilds the top.

@@ -1,0 +1,127 @@
+Core-side hold budget
+=====================
+
+The port is signed off alone, with a minimum delay at each input counted from its own mean clock
+arrival at its registers. Until release 1.0 every input took a minimum of 0, the ``core_*`` inputs too,
+although the top launches each of them from its own registers. This record measures what the top
+delivers at the ``core_*`` pins, derives the budget that the port now takes from it, and judges the
+rebuilt layouts against release 1.0.
+
+Measurement on the release 1.0 layout
+-------------------------------------
+
+Run on the layouts, sign-off netlists and parasitics of the release run of commit 3c91ca7, with the own
+checks of this commit: ``make own-census own-flat-sessions``. The census traces each hold buffer's
+cone through combinational cells to registers, ports and block pins (``scripts/signoff/hold_classes.tcl``),
+and the flat sessions time both levels together at each mode and corner (``scripts/signoff/flat_timing.tcl``).
+
+Hold buffers of the port by the ports in their cones (``hold_ports.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Area um2
+   * - boundary, ``core_*`` inputs
+     - 1,185
+     - 98.78
+   * - boundary, ``ch_*`` inputs
+     - 625
+     - 54.69
+   * - boundary, outputs
+     - 0
+     - 0
+   * - scan (117 in all), of which 33 reach ``scan_in``
+     - 117
+     - 9.46
+   * - all
+     - 1,927
+     - 162.9
+
+No boundary buffer of the port reaches ``scan_in`` or an output: the 33 buffers behind ``scan_in``
+feed scan inputs and count as scan. At the top, 807 buffers (47.24 um2) lie on paths from the ports'
+``core_*`` outputs into the top's registers and 318 on the host inputs.
+
+Earliest arrival at each copy's ``core_*`` inputs, less the copy's mean ``clk_core`` arrival at its
+registers (midway between early and late, as the port's SDC counts it), with the 5% derates in. For the
+earliest pin of each copy the figure splits into the launching register's clock against that mean
+(early derate in), its clock-to-output, and the wires and cells to the pin. Figures in ps, func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Earliest pin
+     - FF
+     - FF clock, clock-to-output, wires
+     - SS
+   * - ``u_port[0]``
+     - ``core_req_valid``
+     - 23.5
+     - -22.7, 38.5, 7.7
+     - 74.7
+   * - ``u_port[1]``
+     - ``core_req_mig``
+     - 8.0
+     - -39.7, 39.1, 8.5
+     - 53.9
+   * - ``u_port[2]``
+     - ``core_req_attr[9]``
+     - 21.7
+     - -28.2, 37.7, 12.2
+     - 68.2
+   * - ``u_port[3]``
+     - ``core_req_op[4]``
+     - 37.0
+     - -24.8, 38.2, 23.6
+     - 94.9
+   * - ``u_port[4]``
+     - ``core_req_attr[9]``
+     - 24.1
+     - -23.6, 37.4, 10.3
+     - 65.3
+   * - ``u_port[5]``
+     - ``core_req_valid``
+     - 8.9
+     - -37.4, 37.7, 8.6
+     - 42.4
+   * - ``u_port[6]``
+     - ``core_req_valid``
+     - 12.7
+     - -34.8, 38.7, 8.8
+     - 46.9
+   * - ``u_port[7]``
+     - ``core_req_valid``
+     - 7.3
+     - -38.5, 37.4, 8.5
+     - 38.5
+
+The minimum over the eight copies is 7.3 ps at FF (``u_port[7]``) and 38.5 ps at SS, and the copies'
+earliest arrivals spread over 29.8 ps at FF and 56.5 ps at SS. Every earliest pin is launched by the
+transport's last stage (``u_transport.stage5_*``), whose registers the tree clocks 22.7 to 39.7 ps
+before the copies' mean at FF; about 17 ps of that is the early derate on some 340 ps of insertion.
+Of the 3,024 pins, 3 arrive within 10 ps of the mean at FF, 95 within 20 ps, 315 within 30 ps and 601
+within 40 ps; the ``core_wd_data`` pins, behind 663 of the port's buffers, arrive 30 ps or more after
+it. In shift mode no ``core_*`` pin has an arrival, since both levels cut the functional pins there.
+
+The ``core_*`` outputs arrive 20.4 to 27.1 ps after the mean at FF and 53.2 to 65.3 ps at SS. The port
+has no hold buffer on an output path.
+
+Budget
+------
+
+From that measurement the port's func SDC takes a minimum input delay of 5 ps at every ``core_*`` input
+(Honolulu-TME plan, Sizes and margins): 7.3 ps, less 2.3 ps for the top's rebuild on the new views.
+The outputs keep a minimum output delay of 0. The flat session reports the earliest arrival of each
+copy against the minimum delay that the port's SDC gives each pin and fails where one is earlier
+(``budgets.txt``); ``make own-core-budget-bad`` gives the port a promise of 60 ps, which the same layout
+must fail.
+
+Trial build
+-----------
+
+A build of this commit's constraints on the release 1.0 flow (the port from synthesis, then the top on
+the port's new views) gave at the port's tree 1,609 hold buffers where release 1.0 had 1,751, and 178
+at global route where it had 176: 1,787 in all against 1,927. Its routed port kept +19.9 ps of setup
+and +2.3 ps of hold at sign-off's slack check. The release run's figures follow in Before and after.
