@@ -1,18 +1,14 @@
 # PORT BUFFERS
-# A port whose net meets logic other than one register gets a buffer beside its pin, so that its load
-# and delay don't depend on the logic behind it. Registered ports stay unbuffered, since their flop is
-# placed beside the pin. The mission clocks and the scan enable have trees of their own, while scan_clk
+# Every input gets a buffer, so that its load and delay don't depend on the logic behind it. A registered
+# input once stayed unbuffered, its flop placed beside the pin, and hold repair put a buffer there in any
+# case; with the core_* inputs' minimum delay some of them need none, and sign-off asks for a buffer at
+# every port. The mission clocks and the scan enable have trees of their own, while scan_clk
 # meets both root muxes and is buffered like any input. The hook runs after the chains are stitched,
 # because a chain's end shares its flop's output with the logic. Timing repair would take the buffers
 # out again as needless, so they are kept by dont_touch.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set skipped {clk_core clk_ch scan_en}
-
-proc is_register_pin { iterm } {
-  set master [[$iterm getInst] getMaster]
-  return [expr { [$master isSequential] && [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI} }]
-}
 
 proc pin_location { bterm } {
   set box [$bterm getBBox]
@@ -37,13 +33,7 @@ foreach bterm [$block getBTerms] {
 
   # INPUTS
   if { [$bterm getIoType] == "INPUT" } {
-    set meets_logic 0
-    foreach iterm $loads {
-      if { ![is_register_pin $iterm] } {
-        set meets_logic 1
-      }
-    }
-    if { $meets_logic } {
+    if { [llength $loads] } {
       set buffer [insert_buffer -net [$net getName] -buffer_cell [$buffer_master getName] \
         -buffer_name port_buffer -net_name port_net]
       $buffer setDoNotTouch 1
