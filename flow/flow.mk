@@ -69,13 +69,23 @@ $(PORT_ABSTRACT)/channel_port.sdc: $(call flow_results,channel_port)/6_final.def
 	grep -v '^set_driving_cell' $(FLOW_SDC_channel_port) > $@
 
 # The clk_ch arcs then count from the mean arrival at the port's channel registers, as the channel
-# budgets do (scripts/reference_view.py).
+# budgets do (scripts/reference_view.py). The core_* inputs' hold arcs are raised to the top's promise:
+# an arrival no earlier than the port's minimum input delay after its mean clk_core arrival, less the
+# hold uncertainty that the top's own check adds (Honolulu-TME plan, Core-side budget). Both figures are
+# read from the committed SDCs, and a missing one stops the make.
+PORT_CORE_INPUT_MIN = $(shell sed -n 's/^set_input_delay .* -min \([0-9.]*\) $$core_inputs$$/\1/p' constraints/channel_port.func.sdc)
+TOP_CORE_HOLD_UNCERTAINTY = $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) \[\(all_clocks\|get_clocks .*clk_core.*\)\]$$/\1/p' constraints/honolulu_tme.func.sdc)
 $(PORT_ABSTRACT)/channel_port_%.lib: $(PORT_ABSTRACT)/channel_port.sdc flow/scripts/port_abstract.tcl \
-		scripts/reference_view.py
+		scripts/reference_view.py constraints/honolulu_tme.func.sdc
+	@test -n "$(PORT_CORE_INPUT_MIN)" -a -n "$(TOP_CORE_HOLD_UNCERTAINTY)" || \
+		{ echo "no core_* minimum input delay in the port's SDC, or no clk_core hold uncertainty in the top's"; exit 1; }
 	$(call flow_make,channel_port,CORNERS=$* ABSTRACT_DIR=$(abspath $(PORT_ABSTRACT)) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/port_abstract.tcl RUN_LOG_NAME_STEM=abstract_$* run)
 	python3 scripts/reference_view.py --clock clk_ch --mean $$(cat $(PORT_ABSTRACT)/channel_port_$*.clk_ch_mean) \
-		--note "The channel budgets count from there, at the port and at the top." \
+		--floor-pins 'core_*' --floor-clock clk_core \
+		--floor-value $$(python3 -c 'import sys; print(float(sys.argv[1]) + $(PORT_CORE_INPUT_MIN) - $(TOP_CORE_HOLD_UNCERTAINTY))' \
+			$$(cat $(PORT_ABSTRACT)/channel_port_$*.clk_core_mean)) \
+		--note "The channel budgets count from there, at the port and at the top; the core_* hold floor is the top's promise." \
 		$(PORT_ABSTRACT)/channel_port_$*.model.lib $@
 
 $(PORT_ABSTRACT)/channel_port.lef: $(PORT_ABSTRACT)/channel_port_slow.lib

@@ -24,11 +24,15 @@ set_clock_latency -source 0 [all_clocks]
 # it, and ignores source latency there. The mean is therefore written beside the view, and the make step
 # that follows moves the clk_ch arcs to it (scripts/reference_view.py). clk_core keeps its tree in the
 # arcs, since the top balances its own tree against it.
-set channel_mean [mean_clock_arrival clk_ch]
-puts "clk_ch mean arrival at the port's registers, $corner corner: $channel_mean"
-set handle [open $::env(ABSTRACT_DIR)/channel_port_$corner.clk_ch_mean w]
-puts $handle $channel_mean
-close $handle
+# The core_* inputs' hold arcs are raised afterwards to the top's promise, which counts from the mean
+# clk_core arrival at the port's registers, so that mean is written beside the view too.
+foreach clock {clk_ch clk_core} {
+  set mean [mean_clock_arrival $clock]
+  puts "$clock mean arrival at the port's registers, $corner corner: $mean"
+  set handle [open $::env(ABSTRACT_DIR)/channel_port_$corner.${clock}_mean w]
+  puts $handle $mean
+  close $handle
+}
 write_timing_model -corner $corner $::env(ABSTRACT_DIR)/channel_port_$corner.model.lib
 
 # PHYSICAL VIEW
