@@ -58,6 +58,13 @@ export TOP_FLOW_SDC := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
 export HOLD_SLACK_MARGIN = 10
+# Rebuilt on the port's views with the core_* promise, the top's worst setup path was a host input into
+# u_front_end.head_set, with more hold delay on it than in release 1.0, and +25.6 to +28.5 ps against
+# +40.6 ps. Repaired with 30 ps of setup in hand, the same build kept +55.8 ps (run record Core-side
+# hold budget).
+export SETUP_SLACK_MARGIN = 30
+# Buffers in series at each leaf that clocks the launchers of the ports' core inputs (core_launch.tcl)
+export CORE_LAUNCH_BUFFERS = 2
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -93,7 +100,8 @@ $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(PROJECT_FLOW)/scripts/top_layout.tcl $
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT_FLOW)/scripts/top_constraints.tcl \
-	$(PROJECT_FLOW)/scripts/top_reports.tcl $(PROJECT_FLOW)/scripts/top_port_buffers.tcl
+	$(PROJECT_FLOW)/scripts/top_reports.tcl $(PROJECT_FLOW)/scripts/top_port_buffers.tcl \
+	$(PROJECT_FLOW)/scripts/core_launch.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(PROJECT_FLOW)/scripts/top_constraints.tcl \
 	$(PROJECT_FLOW)/scripts/top_port_buffers.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL)

@@ -91,6 +91,8 @@ foreach name $::port_scan_clock_pins {
 }
 puts "Port scan clock pins joined to their clk_core nets: [llength $::port_scan_clock_pins]"
 
+source $::env(PROJECT_FLOW)/scripts/core_launch.tcl
+
 # CLOCK WIRES
 # Double width and spacing on every clock net, which routes on M5 and up.
 create_ndr -name double_width -width *2 -spacing *2
