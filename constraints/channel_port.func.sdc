@@ -39,10 +39,11 @@ set core_outputs [get_ports -filter "direction == output" {core_* scan_out*}]
 set core_outside [at_mean_arrival clk_core]
 set_input_delay {*}$core_outside -max 471 [concat $core_inputs $scan_inputs]
 # The top launches every core_* input from its own registers, so their earliest arrival is a promise of
-# the top: 5 ps after the mean clock arrival at the port's registers, from the earliest arrival over the
-# eight copies of release 1.0, 7.3 ps at FF, less 2.3 ps for a rebuilt top (Honolulu-TME plan, Sizes
-# and margins). The hold uncertainty stays whole.
-set_input_delay {*}$core_outside -min 5 $core_inputs
+# the top: 30 ps after the mean clock arrival at the port's registers. In release 1.0 the write data
+# arrived 34.8 ps after it at the earliest copy at FF, and the top now clocks its other launchers later
+# to join them; 4.8 ps are kept for a rebuilt top. The port's view holds the top to it, and the hold
+# uncertainty stays whole (Honolulu-TME plan, Core-side budget).
+set_input_delay {*}$core_outside -min 30 $core_inputs
 # The scan inputs keep 0. The outputs keep 0 too: no output path of the port needs a hold buffer for it,
 # and the top repairs the hold of its own capture registers once.
 set_input_delay {*}$core_outside -min 0 $scan_inputs

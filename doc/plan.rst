@@ -645,6 +645,12 @@ Margins
      - At a hold margin of 15 ps repair added 4,495 buffers (about 17% of cell area) and at 5 ps 2,248,
        inside the 10% budget (run record Port clock tree, routing and first sign-off). No run records
        the choice of the setup margin. The signed-off port keeps 15.2 ps of setup (signoff-port-6).
+   * - top setup margin
+     - 30 ps (``SETUP_SLACK_MARGIN``)
+     - the top's flow settings
+     - Rebuilt on the port's views with the ``core_*`` promise, the top kept +25.6 to +28.5 ps of setup on a
+       host input into ``u_front_end.head_set``, against +40.6 ps in release 1.0; with this margin the
+       same build kept +55.8 ps (run record Core-side hold budget).
    * - top hold margin
      - 10 ps (``HOLD_SLACK_MARGIN``)
      - the top's flow settings
@@ -663,11 +669,10 @@ Margins
      - Its hold buffers had left pins at 365 ps and then 326 ps of slew, and sign-off reads slews about
        2% over the ECO's extraction.
    * - ``core_*`` minimum input delay
-     - 5 ps after the port's mean ``clk_core`` arrival at its registers
-     - the port's func SDC, and the port's ``core_*`` entry in its sign-off configuration
+     - 30 ps after the port's mean ``clk_core`` arrival at its registers
+     - the port's func SDC, its sign-off configuration, and the port's views as a hold floor
      - The top launches every ``core_*`` input from its own registers, so the earliest arrival is known
-       from its layout. Flat on release 1.0, with the 5% derates in, it was 7.3 ps after the mean at FF
-       at the earliest copy (``u_port[7].core_req_valid``) and 38.5 ps at SS. See Core-side budget.
+       from its layout and promised by the top. See Core-side budget.
    * - top tree skew bound
      - 50 ps (``-max_skew``)
      - the top's tree settings
@@ -682,36 +687,48 @@ Core-side budget
 
 The port is signed off alone, so its inputs take a minimum delay against its own mean clock arrival
 at its registers. For the ``ch_*`` inputs that delay is the specification's, 0, since the controller's
-launch is not known. The ``core_*`` inputs are launched by the top's transport, whose last stage
-(``u_transport.stage5_*``) stands at the legs of the L, so their earliest arrival is a figure of the
-top's layout and the port need not repair hold against an earlier one.
+launch is not known. The ``core_*`` inputs are launched by the top's own registers: the requests by
+the transport's last stage (``u_transport.stage5_*``) at the legs of the L, the write data and write
+valids by the swap engine's write stage, the read credits by its landing buffers. Their earliest
+arrival is a figure of the top's layout, and the port need not repair hold against an earlier one.
 
 Measured flat on the layouts of release 1.0 (run record Core-side hold budget), with the 5% derates in
 and the launching registers' clocks taken early, the earliest ``core_*`` arrival of each copy lay 7.3 to
-37.0 ps after that copy's mean at FF, and 38.5 to 94.9 ps after it at SS. The top's clock-to-output
-(37.4 to 39.1 ps at FF) and wires (7.7 to 23.6 ps) are mostly taken back by its tree, which clocks the
-transport's last stage 22.7 to 39.7 ps ahead of the copies' mean; some 17 ps of that is the early
-derate on about 340 ps of shared insertion, which the promise counts in full.
+37.0 ps after that copy's mean at FF, and 38.5 to 94.9 ps after it at SS. The write data arrived 34.8 ps
+or more after the mean at every copy. The requests, write valids and read credits came earlier, from
+7.3 ps: the tree clocks their registers 22.7 to 39.7 ps ahead of the copies' mean, which takes back
+most of the top's clock-to-output (37.4 to 39.1 ps at FF) and wires (7.7 to 23.6 ps). Some 17 ps of it
+is the early derate on about 340 ps of insertion, which the promise counts in full.
 
-The budget is one minimum input delay of 5 ps for every ``core_*`` input:
+The budget is one minimum input delay of 30 ps for every ``core_*`` input:
 
-* the earliest arrival over the eight copies, 7.3 ps at FF, where the copies share one SDC, so the
-  spread between them (29.8 ps at FF) needs no share of its own beyond taking the earliest copy;
-* less 2.3 ps for changes of the top's layout: the top is rebuilt on the port's new views, its tree
-  balanced again against the port's new insertion;
+* the write data's earliest arrival over the eight copies, 34.8 ps at FF, where the copies share one
+  SDC, so the spread between them needs no share of its own beyond taking the earliest copy;
+* the other launchers are clocked later to join them: after the tree the top puts two buffers in series
+  at each leaf that clocks them (976 registers on 76 leaves in the trial build), about 30 ps at FF.
+  These registers were among the earliest core flops, so skew and insertion stay in their limits. The
+  stage before them has the hold slack for it (55.7 ps or more at FF at nine in ten of their inputs in
+  release 1.0), and the paths from them to the ports have half a period;
+* less 4.8 ps for changes of the top's layout, since the top is rebuilt on the port's new views;
 * the 8 ps hold uncertainty stays in the port's SDC in full, and the derates stay at 5%.
 
-At SS the same pins arrive 31 ps later still, so the fast corner binds. The figure is small because
-the transport's registers are clocked early; a later launch would buy more, but the stage before them
-would then need hold delay of its own.
+At SS the same pins arrive 30 to 50 ps later still, so the fast corner binds.
 
 The same reasoning does not pay at the ``core_*`` outputs. They reach the pins 20.4 to 27.1 ps after the
-mean at FF with no hold buffer in the port, since the minimum output delay of 0 costs the port
-nothing; the hold repair that the top's capture registers need stands in the top once (807 buffers in
-release 1.0). A minimum output delay below 0 would move that repair into each copy and recover no
-area, so the outputs keep 0.
+mean at FF in release 1.0 with no hold buffer in the port, since the minimum output delay of 0 costs the
+port nothing; the hold repair that the top's capture registers need stands in the top once (807
+buffers in release 1.0). A minimum output delay below 0 would move that repair into each copy and
+recover no area, so the outputs keep 0.
 
-The figure is a promise of the top: no ``core_*`` launch may reach a port's pin earlier than 5 ps after
-that port's mean ``clk_core`` arrival at its registers. The flat session judges it on every copy at SS
-and FF (``make own-flat-timing``, ``budgets.txt``), and the Honolulu-TME integration notes (Clocks) give it to whoever
-rebuilds the top.
+The figure is a promise of the top: no ``core_*`` launch may reach a port's pin earlier than 30 ps after
+that port's mean ``clk_core`` arrival at its registers. A view written from the port states only what
+the port needs at each pin, which lies below the promise, so the views that the top is built and
+signed off with carry the promise as a floor on the ``core_*`` inputs' hold arcs: the corner's mean
+``clk_core`` arrival at the port's registers plus 30 ps, less the 8 ps of hold uncertainty that the
+top's own check adds. Where the top's tree still launches earlier, its hold repair pads the path. The
+flat session judges the promise on every copy at SS and FF (``make own-flat-timing``, ``budgets.txt``),
+and the Honolulu-TME integration notes (Clocks) give it to whoever rebuilds the top.
+
+With the promise, the port's registered ``core_*`` inputs no longer all need hold buffers, and a port
+must still have a buffer at each input: the port now buffers every input at its pin, where it used to
+leave registered inputs to the flop beside the pin.

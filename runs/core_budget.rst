@@ -111,17 +111,73 @@ has no hold buffer on an output path.
 Budget
 ------
 
-From that measurement the port's func SDC takes a minimum input delay of 5 ps at every ``core_*`` input
-(Honolulu-TME plan, Sizes and margins): 7.3 ps, less 2.3 ps for the top's rebuild on the new views.
-The outputs keep a minimum output delay of 0. The flat session reports the earliest arrival of each
-copy against the minimum delay that the port's SDC gives each pin and fails where one is earlier
-(``budgets.txt``); ``make own-core-budget-bad`` gives the port a promise of 60 ps, which the same layout
-must fail.
+From that measurement the port's func SDC takes a minimum input delay of 30 ps at every ``core_*`` input
+(Honolulu-TME plan, Core-side budget): the write data's earliest arrival over the copies, 34.8 ps at FF,
+less 4.8 ps for the rebuilt top, with the other launchers (requests, write valids, read credits) clocked
+two leaf buffers later by the top to join them. The port's views raise the ``core_*`` hold arcs to the
+promise, so that the top's repair and sign-off keep it. The outputs keep a minimum output delay of 0.
+The flat session reports the earliest arrival of each copy against the minimum delay that the port's
+SDC gives each pin and fails where one is earlier (``budgets.txt``); ``make own-core-budget-bad`` gives
+the port a promise of 60 ps, which the same layout must fail.
 
-Trial build
------------
+Trial builds
+------------
 
-A build of this commit's constraints on the release 1.0 flow (the port from synthesis, then the top on
-the port's new views) gave at the port's tree 1,609 hold buffers where release 1.0 had 1,751, and 178
-at global route where it had 176: 1,787 in all against 1,927. Its routed port kept +19.9 ps of setup
-and +2.3 ps of hold at sign-off's slack check. The release run's figures follow in Before and after.
+Each trial rebuilt the port from synthesis on the release 1.0 flow and then the top on the port's new
+views; figures are sign-off's slack and electrical checks and the own census and flat sessions on those
+layouts, not release figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Port hold buffers
+     - Port setup, hold
+     - Top setup, hold
+     - Flat earliest ``core_*`` at FF
+   * - release 1.0
+     - 1,927 (162.9 um2), 1,185 on ``core_*``
+     - +20.5, +2.2 ps
+     - +40.6, +2.8 ps
+     - 7.3 ps
+   * - 5 ps, nothing else
+     - 1,787 (150.0 um2), 1,073 on ``core_*``
+     - +19.9, +2.3 ps
+     - +25.6, +12.1 ps
+     - 7.2 ps
+   * - 30 ps, launchers clocked later
+     - 1,195 (96.7 um2), 507 on ``core_*``
+     - +20.4, +0.6 ps; 193 inputs without a buffer
+     - +34.9, +8.5 ps
+     - 6.0 ps, at ``u_port[0]`` write data
+   * - 30 ps, every input buffered, launchers later, views with the floor
+     - 575 (45.2 um2), none on ``core_*``
+     - +25.7, +7.5 ps
+     - +28.5, +11.4 ps
+     - 30.2 ps
+   * - the same, top repaired with 30 ps of setup in hand
+     - the same port
+     - the same
+     - +55.8, +12.0 ps
+     - 32.8 ps
+
+The 5 ps figure that the measurement alone gives recovered 140 buffers a port. At 30 ps the port lost
+most of its ``core_*`` buffers, but its registered inputs, which hold repair had always buffered, were
+left with no buffer at their pins, which sign-off's electrical check fails, and its worst hold (+0.6 ps
+at SS, ``core_req_attr[3]``) sat on such an input. With a buffer at every input the port kept +7.5 ps.
+Without the floor in the views the rebuilt top met its views but launched the write data of
+``u_port[0]`` 6.0 ps after the port's mean, since its tree differs from build to build; with the floor
+its hold repair padded 1,001 paths into the ports' ``core_*`` inputs (59.1 um2), and every copy's
+earliest arrival lay 30.2 ps or more after its mean. Before and after gives the release run's figures.
+
+In the rebuilt tops before the last row the worst setup path was a host input into
+``u_front_end.head_set``, whose registers the tree clocks some 74 ps before the mean that the host
+budget counts from, with two delay cells of hold repair on it (75 ps) where release 1.0 had one of
+66 ps: +25.6 and +28.5 ps of setup against +40.6 ps. Repaired with 30 ps of setup in hand
+(``SETUP_SLACK_MARGIN``), the same top kept +55.8 ps, the flat sessions +36.3 ps at SS, and its hold
+cells fell from 4,141 to 3,998.
+
+The top's power at SS on the workload without its macros (the SRAMs and the ports) was 21.97 mW in the row before the last,
+against 22.70 mW in release 1.0 (sign-off's power check; the clock's share rose from 4.98 to 5.16 mW
+with the 152 launch buffers, and the logic's fell with the hold cells), and the port's was 2.326 mW
+against 2.348 mW.

@@ -21,12 +21,12 @@ sdc = ["constraints/channel_port.shift.sdc"]
 
 # PORT BUDGETS
 # The core_* wires are registered at both ends, and the top takes half the core period for its side.
-# The top launches the core_* inputs from its own registers and promises their earliest arrival, 5 ps
-# after the mean clock arrival at the port's registers (Honolulu-TME plan, Sizes and margins).
+# The top launches the core_* inputs from its own registers and promises their earliest arrival, 30 ps
+# after the mean clock arrival at the port's registers (Honolulu-TME plan, Core-side budget).
 [[timing.port]]
 name = ["core_*"]
 modes = ["func"]
-input_pct = [0.54, 50.0]
+input_pct = [3.2, 50.0]
 output_pct = [0.0, 50.0]
 
 # The chain ends meet the top's chains, which take 30% of the period on their side.
