@@ -50,3 +50,14 @@ route-port-5,2026-12-26,3c91ca7,channel_port,GDS,19.2,0.0,,6,,,,fresh clone buil
 route-top-11,2026-12-26,3c91ca7,honolulu_tme,GDS,25.3,0.0,,509,,,,fresh clone built by make signoff; route ECO on the extracted wires of each corner with 5 ps; hold buffers 1348 + 2376 + 306
 signoff-port-7,2026-12-26,3c91ca7,channel_port,signoff,20.5,0.0,2.2,,0,2550.6,12057,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; release 1.0; power 2.348 mW at SS
 signoff-top-10,2026-12-26,3c91ca7,honolulu_tme,signoff,40.6,0.0,2.8,,0,9347.5,69735,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone (93 minutes in all; every own step passed); release 1.0; power 195.50 mW at SS
+trial-port-budget5,2026-12-26,68d7ce5,channel_port,signoff slack,19.9,0.0,2.3,,,2537.8,11917,release 1.0 flow with core_* -min 5; sign-off slack and electrical only; hold buffers 1609 + 178 = 1787 (150.0 um2)
+trial-top-budget5,2026-12-26,68d7ce5,honolulu_tme,signoff slack,25.6,0.0,12.1,,,8933.4,66764,on trial-port-budget5's views; sign-off slack and electrical only; hold buffers 2852 (181.0 um2); flat setup +5.7 ps at SS (host_req_addr[35] to u_front_end.head_set[7])
+trial-port-budget30,2026-12-26,68d7ce5,channel_port,signoff slack,20.4,0.0,0.6,,,2484.1,11325,uncommitted trial: core_* -min 30; electrical failed (193 inputs without a buffer); hold buffers 964 + 231 = 1195 (96.7 um2)
+trial-top-budget30,2026-12-26,68d7ce5,honolulu_tme,signoff slack,34.9,0.0,8.5,,,9197.9,69775,uncommitted trial: on trial-port-budget30's views with the core launch buffers; hold buffers 3917; flat earliest core_* 6.0 ps at FF (u_port[0] write data)
+trial-port-floor,2026-12-26,8d36cf7,channel_port,signoff slack,25.7,0.0,7.5,3,,2499.3,11389,core_* -min 30 and every input buffered; hold buffers 374 + 201 = 575 (45.2 um2); power 2.326 mW at SS (sign-off power check)
+trial-top-floor,2026-12-26,8d36cf7,honolulu_tme,signoff slack,28.5,0.0,11.4,,,9273.0,69321,on trial-port-floor's views with the hold floor and the core launch buffers (152); hold buffers 4141 (263.1 um2); flat setup +9.4 ps at SS; power without macros 21.97 mW at SS
+trial-top-setup-margin,2026-12-26,4d26c47,honolulu_tme,signoff slack,55.8,0.0,12.0,,,9091.0,68409,as trial-top-floor with SETUP_SLACK_MARGIN 30; hold buffers 3998 (254.7 um2); flat setup +36.3 ps at SS, hold +7.5 ps at FF; earliest core_* 32.8 ps at FF
+route-port-6,2026-12-26,6bf3656,channel_port,GDS,17.2,0.0,,4,,,,fresh clone built by make signoff; core_* -min 30; every input buffered (657); hold buffers 374 + 201; slack and overflow at global route
+route-top-12,2026-12-26,6bf3656,honolulu_tme,GDS,62.0,0.0,,359,,,,fresh clone built by make signoff; views with the core_* hold floor; 152 core launch buffers; SETUP_SLACK_MARGIN 30; hold buffers 1884 + 1748 + 366; slack and overflow at global route
+signoff-port-8,2026-12-26,6bf3656,channel_port,signoff,25.7,0.0,7.5,,0,2499.3,11389,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; release 1.1; power 2.326 mW at SS; hold buffers 575 (45.2 um2)
+signoff-top-11,2026-12-26,6bf3656,honolulu_tme,signoff,55.8,0.0,12.0,,0,9091.0,68409,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone (101 minutes in all; every own step passed); release 1.1; power 194.55 mW at SS; hold buffers 3998 (254.7 um2); flat setup +36.3 ps and hold +7.5 ps; earliest core_* 32.8 ps at FF
