@@ -181,3 +181,83 @@ The top's power at SS on the workload without its macros (the SRAMs and the port
 against 22.70 mW in release 1.0 (sign-off's power check; the clock's share rose from 4.98 to 5.16 mW
 with the 152 launch buffers, and the logic's fell with the hold cells), and the port's was 2.326 mW
 against 2.348 mW.
+
+Before and after
+----------------
+
+Release 1.0 is commit 3c91ca7 (runs signoff-port-7 and signoff-top-10); release 1.1 is commit 6bf3656,
+built and signed off whole in a fresh clone by ``make signoff SIGNOFF_FLAGS=--record`` (runs
+signoff-port-8 and signoff-top-11). Sign-off's figures, and the own checks of the same runs for the
+hold buffers, the flat sessions and the trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - port hold buffers
+     - 1,927, 162.9 um2 (1,185 on ``core_*`` inputs, 625 on ``ch_*``, 117 scan)
+     - 575, 45.2 um2 (none on ``core_*``, 396 on ``ch_*``, 179 scan)
+   * - port buffers at the pins (every input but the two mission clocks and the scan enable in 1.1)
+     - 13
+     - 657
+   * - port cells, cell area
+     - 12,057, 2,550.6 um2
+     - 11,389, 2,499.3 um2
+   * - port power at SS, workload
+     - 2.348 mW
+     - 2.326 mW
+   * - port setup, hold
+     - +20.5, +2.2 ps
+     - +25.7, +7.5 ps
+   * - top hold buffers
+     - 4,030, 256.8 um2 (807 from the ports' ``core_*`` outputs, none into their inputs)
+     - 3,998, 254.7 um2 (62 from the outputs, 898 into the inputs)
+   * - top cells, cell area
+     - 69,735, 9,347.5 um2
+     - 68,409, 9,091.0 um2 (with 152 launch buffers on the clock)
+   * - top power at SS, workload: the top's cells, the whole block
+     - 22.70 mW, 195.50 mW
+     - 21.90 mW, 194.55 mW (the clock's share 4.98 and 5.15 mW)
+   * - top setup, hold
+     - +40.6, +2.8 ps
+     - +55.8, +12.0 ps
+   * - flat setup (func SS), hold (func FF)
+     - +37.0, +2.3 ps
+     - +36.3, +7.5 ps
+   * - block hold-buffer area, 8 ports and the top
+     - 1,560.0 um2
+     - 616.3 um2
+   * - earliest ``core_*`` arrival at FF, any copy, against its mean
+     - 7.3 ps (promise 0)
+     - 32.8 ps (promise 30)
+   * - port at global route: hold repair at the tree and there, setup, overflow
+     - 1,751 + 176 buffers, +10.9 ps, 6
+     - 374 + 201 buffers, +17.2 ps, 4
+   * - top global route, final overflow
+     - 509
+     - 359
+   * - ``clk_core`` insertion and skew, every core flop, SS and FF
+     - 557.3 and 51.4 ps, 380.5 and 44.5 ps
+     - 548.4 and 63.7 ps, 365.6 and 44.9 ps
+   * - static IR drop, port and top
+     - 0.17%, 1.42%
+     - 0.22%, 1.21%
+
+The targets: the port's hold buffers fell by 1,352, more than the 1,185 that served its ``core_*``
+inputs, though 644 more buffers now stand at its pins, and its cell area fell by 51.3 um2; the
+block's hold-buffer area fell from 1,560.0 to 616.3 um2; power at SS fell at both levels; setup rose
+at each level, and flat setup moved by 0.7 ps; hold rose at each level and flat.
+
+The top took back 898 hold buffers (53.1 um2) on paths into the ports' ``core_*`` inputs, against 941.6
+um2 that the eight ports gave up. Traced through their cones, 242 of them pad ``u_port[0]``'s write data,
+whose launching registers in the swap engine's write stage keep their clock, and the tree launches
+them for that copy earlier than the promise; most of the rest pad request fields (address, attributes,
+unit, tag) of ports 1, 2 and 4 to 7 whose wires from the transport's last stage are short, so that the
+two leaf buffers (about 28 ps at FF) do not take them past 30 ps. The 807 buffers on paths from the
+ports' outputs fell to 62; those paths were not traced.
+
+The port's slow view now gives ``clk_core`` a minimum period of 793.5 ps (940.996 ps in release 1.0),
+and the top's minimum-period item passes by 147.5 ps (Honolulu-TME integration notes, The port view's
+minimum period).
