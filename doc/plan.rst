@@ -559,8 +559,11 @@ Scan itself adds no cell, since every flop is swapped for its scan twin after th
 adds about 363 um2 to a port (4,981 DFFHQNx1 to SDFHx1). Hold repair is the port's largest addition
 (2,668 buffers, 8.5% of its cell area). In the first routed ports nearly all hold buffers sat between
 input pins and their registers, because the budgets hold every input's minimum delay at 0 against the
-mean clock arrival (run record Port clock tree, routing and first sign-off). At the top, timing and
-slew repair adds the most.
+mean clock arrival (run record Port clock tree, routing and first sign-off). Since release 1.1 the
+``core_*`` inputs take 30 ps (Core-side budget), and the port holds 575 hold buffers, none of them on a
+``core_*`` input; it has 657 port buffers at its pins, where it had 13, since every input but the two
+mission clocks and the scan enable now has one. At the top, timing and slew repair adds the
+most.
 
 Areas
 ~~~~~
@@ -705,14 +708,18 @@ The budget is one minimum input delay of 30 ps for every ``core_*`` input:
 * the write data's earliest arrival over the eight copies, 34.8 ps at FF, where the copies share one
   SDC, so the spread between them needs no share of its own beyond taking the earliest copy;
 * the other launchers are clocked later to join them: after the tree the top puts two buffers in series
-  at each leaf that clocks them (976 registers on 76 leaves in the trial build), about 30 ps at FF.
-  These registers were among the earliest core flops, so skew and insertion stay in their limits. The
-  stage before them has the hold slack for it (55.7 ps or more at FF at nine in ten of their inputs in
-  release 1.0), and the paths from them to the ports have half a period;
+  at each leaf that clocks them (976 registers on 76 leaves in release 1.1), about 28 ps at FF. These
+  registers were among the earliest core flops, so skew and insertion stay in their limits (63.7 ps
+  and 548.4 ps at SS in release 1.1). The transport's last stage has the hold slack for it, 55.7 ps or
+  more at FF at nine in ten of its inputs in release 1.0, and the paths from it to the ports have half
+  a period;
 * less 4.8 ps for changes of the top's layout, since the top is rebuilt on the port's new views;
 * the 8 ps hold uncertainty stays in the port's SDC in full, and the derates stay at 5%.
 
-At SS the same pins arrive 30 to 50 ps later still, so the fast corner binds.
+At SS the earliest pins arrive 31 ps (release 1.0) and 52 ps (release 1.1) later than at FF, so the
+fast corner binds. In release 1.1 the top's own hold repair padded 898 paths into the ports' ``core_*``
+inputs where its tree still launched earlier than the promise, most of them the write data of
+``u_port[0]``, and the earliest arrival of any copy at FF was 32.8 ps after its mean.
 
 The same reasoning does not pay at the ``core_*`` outputs. They reach the pins 20.4 to 27.1 ps after the
 mean at FF in release 1.0 with no hold buffer in the port, since the minimum output delay of 0 costs the
