@@ -123,9 +123,10 @@ the port a promise of 60 ps, which the same layout must fail.
 Trial builds
 ------------
 
-Each trial rebuilt the port from synthesis on the release 1.0 flow and then the top on the port's new
-views; figures are sign-off's slack and electrical checks and the own census and flat sessions on those
-layouts, not release figures.
+Each trial rebuilt the port on the release 1.0 flow, from synthesis or, where only its input buffers
+changed, from placement, and then the top on the port's new views; the last trial rebuilt the top
+alone. Figures are sign-off's slack and electrical checks and the own census and flat sessions on
+those layouts, not release figures.
 
 .. list-table::
    :header-rows: 1
@@ -164,10 +165,10 @@ layouts, not release figures.
 The 5 ps figure that the measurement alone gives recovered 140 buffers a port. At 30 ps the port lost
 most of its ``core_*`` buffers, but its registered inputs, which hold repair had always buffered, were
 left with no buffer at their pins, which sign-off's electrical check fails, and its worst hold (+0.6 ps
-at SS, ``core_req_attr[3]``) sat on such an input. With a buffer at every input the port kept +7.5 ps.
+at SS) sat on the registered input ``core_req_attr[3]``. With a buffer at every input the port kept +7.5 ps.
 Without the floor in the views the rebuilt top met its views but launched the write data of
 ``u_port[0]`` 6.0 ps after the port's mean, since its tree differs from build to build; with the floor
-its hold repair padded 1,001 paths into the ports' ``core_*`` inputs (59.1 um2), and every copy's
+its hold repair put 1,001 buffers (59.1 um2) on paths into the ports' ``core_*`` inputs, and every copy's
 earliest arrival lay 30.2 ps or more after its mean. Before and after gives the release run's figures.
 
 In the rebuilt tops before the last row the worst setup path was a host input into
@@ -177,8 +178,8 @@ budget counts from, with two delay cells of hold repair on it (75 ps) where rele
 (``SETUP_SLACK_MARGIN``), the same top kept +55.8 ps, the flat sessions +36.3 ps at SS, and its hold
 cells fell from 4,141 to 3,998.
 
-The top's power at SS on the workload without its macros (the SRAMs and the ports) was 21.97 mW in the row before the last,
-against 22.70 mW in release 1.0 (sign-off's power check; the clock's share rose from 4.98 to 5.16 mW
+The top's power at SS on the workload without its macros (the SRAMs and the ports) was 21.97 mW in the
+row before the last, against 22.70 mW in release 1.0 (sign-off's power check; the clock's share rose from 4.98 to 5.16 mW
 with the 152 launch buffers, and the logic's fell with the hold cells), and the port's was 2.326 mW
 against 2.348 mW.
 

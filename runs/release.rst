@@ -1,12 +1,148 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 6bf3656. Its figures come from one run of
+``make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder,
+followed by the release bars of the sign-off command at each level on that build. What changed against
+release 1.0 is in the run record Core-side hold budget.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+     - Result
+   * - ``signoff run`` on ``channel_port``, ``--record``
+     - 8
+     - 16 minutes
+     - ``SIGNOFF PASS channel_port: 27 passed``
+   * - ``signoff run`` on ``honolulu_tme``, ``--record``
+     - 8
+     - 65 minutes
+     - ``SIGNOFF PASS honolulu_tme: 29 passed``
+   * - whole ``make signoff``: synthesis, both levels to GDS and the port views, both sign-off runs, own
+       checks, floorplan and scan checks, scan simulations, cut proofs, mutant proofs and protocol
+       cases, each with its bad case
+     - 8 (synthesis and own steps 4)
+     - 101 minutes (6,053 s)
+     - ``ALL SIGN-OFF STEPS PASSED``
+
+The checks that had nothing to judge were, at the port, frozen, macros, antenna, rebuilt, levels,
+faults and record, and at the top frozen, antenna, rebuilt, faults and record, for the reasons given
+under Release 1.0. No step failed, and none was left out. The new own check of the ports' ``core_*``
+promise passed at SS and FF and its bad case failed as it must.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` then ran on the port (1,086 s) and on the top (4,153 s),
+each with its own ``--out`` and 8 threads, on the same build. Both passed, the record check comparing
+every main figure with the ``runs/signoff.csv`` that the run had written. The lines that they
+printed, without their notes:
+
+.. code-block:: text
+
+   signoff 1.6d: channel_port (block, asap7); logs in build/signoff/release-channel_port
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 7 s
+   PASS  grid         7 of 7 items passed, 23 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  design       14 of 14 items passed, 47 s
+   PASS  equiv        5 of 5 items passed, 70 s
+   PASS  parasitics   3 of 3 items passed, 71 s
+   PASS  electrical   13 of 13 items passed, 71 s
+   PASS  slack        36 of 36 items passed, 73 s
+   PASS  corners      11 of 11 items passed, 73 s
+   PASS  lvs          7 of 7 items passed, 86 s
+   PASS  crossings    8 of 8 items passed, 134 s
+   PASS  routing      6 of 6 items passed, 182 s
+   PASS  rtl          5 of 5 items passed, 240 s
+   PASS  coverage     3 of 3 items passed, 474 s
+   PASS  constrained  19 of 19 items passed, 482 s
+   PASS  clocks       13 of 13 items passed, 482 s
+   PASS  exceptions   3 of 3 items passed, 482 s
+   PASS  sdc          22 of 22 items passed, 483 s
+   PASS  bench        15 of 15 items passed, 583 s
+   PASS  power        5 of 5 items passed, 676 s
+   PASS  drc          3 of 3 items passed, 700 s
+   PASS  ir           2 of 2 items passed, 755 s
+   PASS  gatesim      20 of 20 items passed, 1045 s
+   PASS  mutants      2 of 2 items passed, 1081 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS channel_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   
+   signoff 1.6d: honolulu_tme (block, asap7); logs in build/signoff/release-honolulu_tme
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  placement    4 of 4 items passed, 80 s
+   PASS  design       14 of 14 items passed, 127 s
+   PASS  crossings    9 of 9 items passed, 160 s
+   PASS  grid         7 of 7 items passed, 186 s
+   PASS  coverage     3 of 3 items passed, 368 s
+   PASS  bench        23 of 23 items passed, 399 s
+   PASS  parasitics   3 of 3 items passed, 437 s
+   PASS  equiv        6 of 6 items passed, 440 s
+   PASS  electrical   13 of 13 items passed, 441 s
+   PASS  slack        42 of 42 items passed, 449 s
+   PASS  corners      11 of 11 items passed, 458 s
+   PASS  rtl          6 of 6 items passed, 573 s
+   PASS  lvs          7 of 7 items passed, 796 s
+   PASS  power        13 of 13 items passed, 1243 s
+   PASS  routing      6 of 6 items passed, 1559 s
+   PASS  macros       19 of 19 items passed, 1663 s
+   PASS  gatesim      20 of 20 items passed, 1740 s
+   PASS  ir           2 of 2 items passed, 1818 s
+   PASS  mutants      2 of 2 items passed, 3397 s
+   PASS  clocks       13 of 13 items passed, 3867 s
+   PASS  exceptions   3 of 3 items passed, 3867 s
+   PASS  constrained  19 of 19 items passed, 3881 s
+   PASS  sdc          30 of 30 items passed, 3883 s
+   PASS  drc          3 of 3 items passed, 4141 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS honolulu_tme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+After the run
+~~~~~~~~~~~~~
+
+* ``make views`` wrote the hand-off views of both levels in 44 s without rerunning a stage of the flow.
+  The port's views carry the ``core_*`` hold floor (121.4 ps at FF, 143.7 ps typical, 184.1 ps at SS).
+* ``make pin-table`` and ``make clock-insertion`` gave the pin and insertion tables of the integration
+  notes. The pin table is the same as release 1.0's.
+* ``make images final-images`` drew the layout pictures in ``runs/``.
+* ``.ci/run`` in a fresh clone of commit 6bf3656, with an empty ``HOME``, passed in 2,363 s, while the
+  release run was going on.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 3c91ca7. Its figures come from one run of
 ``make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder,
 followed by the release bars of the sign-off command at each level on that build.
 
 Run
----
+~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +185,7 @@ the 15 main figures of each level were written to ``runs/signoff.csv``, not comp
 and none was left out.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/NAME.toml --release`` then ran on the port (14 minutes) and on the top (54
 minutes), each with its own ``--out`` and 8 threads, on the same build. Both passed, the record check
@@ -123,7 +259,7 @@ they printed, without their notes:
    SIGNOFF PASS honolulu_tme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 After the run
--------------
+~~~~~~~~~~~~~
 
 * ``make views`` wrote the hand-off views of both levels in 42 s without rerunning a stage of the flow
   (the GDS files kept the flow's dates). The top's LEF is closed over the L on M1 to M7 only.
