@@ -194,8 +194,8 @@ An APB4 slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11
 ``apb_pslverr``. Every access inserts wait states while it crosses to ``clk_core`` and back, about 6
 ``pclk`` cycles at most. ``apb_pstrb`` is honoured per byte on writes and ``apb_pprot`` is ignored.
 ``apb_pslverr`` is set, with no effect on any register, for an unmapped or unaligned address
-(``apb_paddr[1:0]`` not zero), an access while the core is in reset or in its init sweep, and a refused
-table write. Writes to read-only registers are ignored without an error. ``apb_pslverr`` is low outside
+(``apb_paddr[1:0]`` not zero), an access that the core side receives while it is in reset or in its
+init sweep, and a refused table write. Writes to read-only registers are ignored without an error. ``apb_pslverr`` is low outside
 the cycle in which ``apb_pready`` completes an access.
 
 Test
@@ -296,6 +296,13 @@ engine keeps running with them.
      - RO
      - 0
      - bits 15:0 core cycles of the last swap, from its start to its commit write
+   * - 0x02C
+     - ``SWAP_MAX``
+     - RC
+     - 0
+     - bits 15:0 the longest swap, in the units of ``SWAP_CYCLES``, committed since the last read that
+       completed without ``apb_pslverr`` or since the core reset (see Where requests meet); bits 31:16
+       read 0. Added by ECO in release 1.2
    * - 0x030
      - ``TBL_ADDR``
      - RW
@@ -317,6 +324,12 @@ engine keeps running with them.
      - RO
      - 0
      - bits 15:0 demand requests for port N lost to its resets
+
+RC is read-only, cleared by the read: a read returns the value and clears the register, and a write
+is ignored without an error, as for the other read-only registers. Only a read that completes without
+``apb_pslverr`` clears ``SWAP_MAX``. The register takes a swap one core cycle after ``SWAP_COUNT`` and
+``SWAP_CYCLES`` take it, and it holds at most 0xFFFF, where ``SWAP_CYCLES`` stops. ``SWAP_MAX`` is cleared
+by the core reset only; an APB reset leaves it, as it leaves the other read-only registers.
 
 Counters wrap. A remap entry has bit 31 valid, bits 30:19 the unit's tag, bits 18:7 its location tag,
 bits 6:5 the way of its partner and bits 4:0 zero.
@@ -375,8 +388,27 @@ Where requests meet
        goes on. Copy reads lost to the reset count as returned, so the lines of the reset sub-channel are
        drained with stale staging data.
    * - APB reset alone
-     - The register values return to their reset values and the engine runs on with them. An access in
-       flight is abandoned.
+     - The writable registers return to their reset values, the read-only registers keep theirs, and the
+       engine runs on. An access in flight is abandoned.
+   * - ``SWAP_MAX`` read in the core cycle of a swap's commit
+     - No swap's time is lost. The core side takes the read at one ``clk_core`` edge and returns the
+       register as it stood before that edge. Every swap that is not in the value returned is in the
+       register after the read (from the next core cycle at the latest, since the register takes a
+       swap one cycle after ``SWAP_CYCLES``), and the next read returns it if it is still the longest.
+   * - Two swaps between two ``SWAP_MAX`` reads
+     - The second read returns the longer of the two, whichever came first, where both committed at
+       least two core cycles before the core side took the read. A swap that committed in that cycle or
+       the one before is returned by the next read, as in the row above.
+   * - APB reset alone while a ``SWAP_MAX`` read is in flight
+     - The read is abandoned, as every access in flight is. If the core side took the read before the
+       APB reset reached it, the register was cleared by the read and the value that the read carried
+       is lost; if not, the register keeps its value and every swap in it. The register is not reset,
+       and it takes the swaps that commit during and after the APB reset.
+   * - Core reset alone and ``SWAP_MAX``
+     - The register is cleared to 0. A read that the core side receives while it is in reset completes
+       with ``apb_pslverr`` and does not clear it, and the first read after the init sweep returns only
+       swaps committed after the reset. A read that the core side took before the reset completes
+       normally, also while the core is in reset, with the value from before the reset.
    * - Access in the first cycle after a reset ends
      - Not accepted until the block behind the pin has left reset: ``host_req_ready`` rises after the init
        sweep, ``chN_req_valid`` and ``chN_rd_ready`` rise after the port's flush handshake, and APB
