@@ -282,6 +282,90 @@ include scripts/proofs/mutants/mutants.mk
 include scripts/proofs/protocol/protocol_m2_m7.mk
 include scripts/proofs/protocol/protocol_m3_m6.mk
 
+# ECO OF RELEASE 1.2
+# Release 1.1's RTL, model and testbench stay as they are, so the make still rebuilds release 1.1's
+# database. Each change since then is a patch in eco/ (patch -p1), applied in name order to a copy of
+# rtl/, model/ and tb/ in the build folder, and the patched RTL is synthesized on its own.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(shell find rtl model tb -type f)
+ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_SYNTH := $(ECO)/synth
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+# The patched copy's design description, with the testbench runs that the ECO adds.
+ECO_RUNS := swap_max
+ECO_DESIGN := $(ECO)/honolulu_tme_eco.json
+
+.PHONY: eco-design
+eco-design: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_SRC)/patched designs/honolulu_tme.json scripts/eco/design.py
+	python3 scripts/eco/design.py designs/honolulu_tme.json $@ --source $(ECO_SRC) $(foreach run,$(ECO_RUNS),--run $(run))
+
+eco-synth: $(ECO_SYNTH)/synth.v
+
+$(ECO_SYNTH)/synth.v: $(ECO_SRC)/patched constraints/honolulu_tme.func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,honolulu_tme,$(ECO_SYNTH),constraints/honolulu_tme.func.sdc,$(ECO_TOP_RTL),-blackbox channel_port -macro_libs "$(MACRO_LIBS)" -macro_lefs "$(MACRO_LEFS)")
+
+# THE ECO STAGE
+# The changed registers and their cones are found in the two netlists, and the stage makes the edits on
+# the frozen routed top (flow/scripts/eco_stage.tcl) in a folder of its own; the flow's last steps then
+# write the final database, netlist and GDS there.
+FROZEN_TOP := $(BUILD)/honolulu_tme/results
+ECO_RESULTS := $(BUILD)/honolulu_tme_eco/results
+ECO_LIBS = $(PLACED_LIBS) $(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib
+FLOW_SDC_honolulu_tme_eco := constraints/honolulu_tme.func.sdc
+
+.PHONY: eco-cones eco-top
+eco-cones: $(ECO_RESULTS)/eco_edits.tcl
+eco-top: $(ECO_RESULTS)/6_final.def
+
+# The equivalence checker compares the frozen netlist with a copy of the new one whose new registers are
+# held at their reset value. A register that differs there, or whose cone reads a new register, changed.
+ECO_COMPARE := $(ECO)/compare
+eco_cones = python3 scripts/eco/cones.py --old $(TOP_SYNTH)/synth.v --new $(ECO_SYNTH)/synth.v \
+	--routed $(FROZEN_TOP)/6_final.v $(foreach lib,$(ECO_LIBS),--lib $(lib))
+
+$(ECO_COMPARE)/report.json: $(TOP_SYNTH)/synth.v $(ECO_SYNTH)/synth.v $(FROZEN_TOP)/6_final.def scripts/eco/cones.py \
+		$(ECO_EQUIVALENCE_JOB)
+	mkdir -p $(ECO)
+	$(eco_cones) --tied $(ECO)/held.v
+	$(call compare_registers,$(ECO_COMPARE),$(TOP_SYNTH)/synth.v,$(ECO)/held.v,$(SYNTH_LIBS) $(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib)
+	test -f $@
+
+$(ECO_RESULTS)/eco_edits.tcl: $(ECO_COMPARE)/report.json
+	mkdir -p $(@D)
+	$(eco_cones) --compared $< --edits $@ --summary $(ECO_RESULTS)/eco_cones.json
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_edits.tcl flow/scripts/eco_stage.tcl flow/honolulu_tme_eco/config.mk
+	rm -f $@
+	cp $(FROZEN_TOP)/6_final.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(FROZEN_TOP)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(FROZEN_TOP)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call flow_make,honolulu_tme_eco,ECO_EDITS=$(abspath $<) ECO_CHAINS_IN=$(abspath $(FROZEN_TOP))/scan_chains.txt \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=eco run)
+	test -f $@
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(call flow_make,honolulu_tme_eco,do-6_final.sdc do-6_report do-gds)
+
+# The sign-off's [frozen] exceptions name the cells that the stage removed and the registers that it
+# added. The list is committed, written from a finished stage.
+.PHONY: eco-frozen-list
+eco-frozen-list: $(ECO_RESULTS)/6_1_fill.odb
+	python3 scripts/eco/frozen_except.py $(BUILD)/honolulu_tme_eco/reports/eco.log $(ECO_RESULTS)/eco_cones.json \
+		signoff/honolulu_tme_eco_frozen.toml
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: bench coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \

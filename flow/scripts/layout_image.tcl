@@ -18,4 +18,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# MARKED CELLS
+# An ECO's list of the cells that it added, one name a line, is highlighted.
+if { [info exists ::env(HIGHLIGHT_FILE)] } {
+  set list_file [open $::env(HIGHLIGHT_FILE) r]
+  foreach name [split [string trim [read $list_file]] "\n"] {
+    select -type Inst -name [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name] -highlight 0
+  }
+  close $list_file
+}
 save_image -width 900 $::env(IMAGE_FILE)
