@@ -3,7 +3,10 @@ Honolulu-TME design review
 
 The plan was reviewed twice before the RTL, by readers who had only the requirements and the plan.
 Each row is a fault that they showed with a concrete case, the fix that the plan (Honolulu-TME plan)
-now carries, and the test or run that covers it. Later faults are added at the end.
+now carries, and the test or run that covers it. Later faults are added at the end. Rows E1 to E5 come
+from the review of the ``SWAP_MAX`` change of release 1.2, by a reader who had no part in it and read
+the requirements, the interface note and the patch, and who worked the cases through in simulation of
+the patched register block. The review found no fault in the register's logic itself.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +187,41 @@ now carries, and the test or run that covers it. Later faults are added at the e
      - medium
      - Table writes need ``STATUS.idle``, which includes no selection in progress.
      - pipeline model; bench run ``home``, a table write while a selection waits through an epoch sweep
+   * - E1
+     - ``SWAP_MAX`` (release 1.2, added by ECO): a patched RTL without a testbench change. The ``apb``
+       run still takes 0x02C for an unmapped address and fails, and no run reads the new register.
+     - medium
+     - The testbench change is a patch beside the RTL's, written from the interface note: the ``apb``
+       run drops 0x02C from its unmapped addresses, and a ``swap_max`` run tests the register.
+     - bench runs ``apb`` and ``swap_max`` on the patched copy
+   * - E2
+     - A swap of 900 cycles commits one cycle before the core side takes a ``SWAP_MAX`` read, after one
+       of 400. The read returns 400, and the 900 comes only with the next read, which the note's row
+       for two swaps between reads did not allow.
+     - medium
+     - The row states it: the longer of two swaps is returned where both committed at least two core
+       cycles before the read, and a later one by the next read.
+     - bench run ``swap_max``, two swaps between reads in both orders and reads aimed at the cycle in
+       which the register takes a swap
+   * - E3
+     - The core side takes a ``SWAP_MAX`` read, then ``rst_core_n`` falls before the response reaches
+       APB. The read completes without ``apb_pslverr`` and with the value while the core is in reset,
+       which the APB rule on accesses during a core reset did not allow.
+     - medium
+     - The rule covers accesses that the core side receives in reset, and the core reset row states that
+       a read taken before it completes normally.
+     - bench run ``swap_max`` for reads during the core reset and the init sweep; the read taken just
+       before the reset was run only in the review's simulation of the register block
+   * - E4
+     - An APB reset alone: the note's row returned every register to its reset value, against the
+       register table, where the read-only registers and ``SWAP_MAX`` keep theirs.
+     - low
+     - The row names the writable registers only.
+     - bench run ``swap_max``, an APB reset early in a read (the register keeps its value) and late in
+       one (the value is lost), and the swap that commits during it
+   * - E5
+     - A read that fails with ``apb_pslverr`` (during the init sweep, or unaligned at 0x02D) counted as a
+       read in the register's field text, though it does not clear the register.
+     - low
+     - The field text counts only reads that complete without ``apb_pslverr``.
+     - bench run ``swap_max``, reads at 0x02D to 0x02F and during the init sweep

@@ -301,8 +301,8 @@ engine keeps running with them.
      - RC
      - 0
      - bits 15:0 the longest swap, in the units of ``SWAP_CYCLES``, committed since the last read that
-       completed without ``apb_pslverr`` or since the core reset (see Where requests meet); bits 31:16
-       read 0. Added by ECO in release 1.2
+       the core side took without an error or since the core reset (see Where requests meet); bits
+       31:16 read 0. Added by ECO in release 1.2
    * - 0x030
      - ``TBL_ADDR``
      - RW
@@ -326,8 +326,9 @@ engine keeps running with them.
      - bits 15:0 demand requests for port N lost to its resets
 
 RC is read-only, cleared by the read: a read returns the value and clears the register, and a write
-is ignored without an error, as for the other read-only registers. Only a read that completes without
-``apb_pslverr`` clears ``SWAP_MAX``. The register takes a swap one core cycle after ``SWAP_COUNT`` and
+is ignored without an error, as for the other read-only registers. Only a read that the core side takes
+without an error clears ``SWAP_MAX``: a read that ends with ``apb_pslverr`` leaves it, and a read that an
+APB reset abandons after the core side took it has cleared it. The register takes a swap one core cycle after ``SWAP_COUNT`` and
 ``SWAP_CYCLES`` take it, and it holds at most 0xFFFF, where ``SWAP_CYCLES`` stops. ``SWAP_MAX`` is cleared
 by the core reset only; an APB reset leaves it, as it leaves the other read-only registers.
 
@@ -402,13 +403,15 @@ Where requests meet
    * - APB reset alone while a ``SWAP_MAX`` read is in flight
      - The read is abandoned, as every access in flight is. If the core side took the read before the
        APB reset reached it, the register was cleared by the read and the value that the read carried
-       is lost; if not, the register keeps its value and every swap in it. The register is not reset,
-       and it takes the swaps that commit during and after the APB reset.
+       is lost; if not, the register keeps its value and every swap in it. Which of the two happens
+       for a reset asserted in the pclk cycle after the read's setup phase depends on the reset's
+       synchronizer and is not visible at the pins. The register is not reset, and it takes the swaps
+       that commit during and after the APB reset.
    * - Core reset alone and ``SWAP_MAX``
-     - The register is cleared to 0. A read that the core side receives while it is in reset completes
-       with ``apb_pslverr`` and does not clear it, and the first read after the init sweep returns only
-       swaps committed after the reset. A read that the core side took before the reset completes
-       normally, also while the core is in reset, with the value from before the reset.
+     - The register is cleared to 0. A read that the core side receives while it is in reset or in its
+       init sweep completes with ``apb_pslverr``, and the first read after the sweep returns only swaps
+       committed after the reset. A read that the core side took before the reset completes normally,
+       also while the core is in reset, with the value from before the reset.
    * - Access in the first cycle after a reset ends
      - Not accepted until the block behind the pin has left reset: ``host_req_ready`` rises after the init
        sweep, ``chN_req_valid`` and ``chN_rd_ready`` rise after the port's flush handshake, and APB
