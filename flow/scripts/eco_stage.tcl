@@ -412,6 +412,19 @@ foreach net [$block getNets] {
   }
 }
 
+# PATHS BEFORE REPAIR
+# The worst paths into the new and rewired registers as placed, with estimated wires on the new nets
+set report_patterns {}
+foreach entry [concat $eco_registers $eco_rewired] {
+  regsub {\\\[.*} [lindex $entry 0] {*} pattern
+  dict set report_patterns "$pattern/D" 1
+}
+set report_ends [get_pins -quiet [dict keys $report_patterns]]
+set paths_file $::env(REPORTS_DIR)/eco_paths_before_repair.txt
+report_checks -path_delay max -to $report_ends -group_path_count 20 -endpoint_path_count 1 -format end > $paths_file
+report_checks -path_delay min -to $report_ends -group_path_count 20 -endpoint_path_count 1 -format end >> $paths_file
+report_checks -path_delay max -to $report_ends -fields {fanout cap slew} >> $paths_file
+
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

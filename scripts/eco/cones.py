@@ -256,14 +256,19 @@ if not arguments.compared:
 with open(arguments.compared) as stream:
     comparison = json.load(stream)
 
-# The sweep lists each point that differs. A point left undecided, or any other answer, stops the ECO.
+# The sweep lists each point that differs and counts those that it left undecided. A point left
+# undecided, a count that the list does not match, or any other answer stops the ECO. The report's
+# diagnosis is a later estimate of its own and is not read.
 failing = set()
 if comparison.get("verdict") != "EQUIVALENT":
     reasons = comparison.get("reasons", [])
-    if len(reasons) != 1 or reasons[0].get("code") != "points-left" or comparison["diagnosis"].get("undecided") != 0:
+    counts = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided",
+                       reasons[0].get("detail", "") if len(reasons) == 1 else "")
+    if len(reasons) != 1 or reasons[0].get("code") != "points-left" or not counts or int(counts.group(2)) != 0:
         sys.exit(f"the comparison in {arguments.compared} is no complete sweep: {comparison.get('why')}")
     objects = reasons[0]["objects"]
-    if len(objects) != reasons[0]["objects_count"] or any(not item.startswith("differs ") for item in objects):
+    if len(objects) != reasons[0]["objects_count"] or len(objects) != int(counts.group(1)) \
+            or any(not item.startswith("differs ") for item in objects):
         sys.exit(f"the comparison in {arguments.compared} leaves points open: {objects[:5]}")
     for item in objects:
         point = item.split(" ", 1)[1].rsplit(":", 1)[0]
