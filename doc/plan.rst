@@ -739,3 +739,38 @@ and the Honolulu-TME integration notes (Clocks) give it to whoever rebuilds the 
 With the promise, the port's registered ``core_*`` inputs no longer all need hold buffers, and a port
 must still have a buffer at each input: the port now buffers every input at its pin, where it used to
 leave registered inputs to the flop beside the pin.
+
+Changes by ECO
+--------------
+
+SWAP_MAX (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the read-only register ``SWAP_MAX`` at 0x02C (Honolulu-TME interface, Registers), by
+an ECO on the routed top of release 1.1. The frozen RTL, model, testbench and scripts stay as they are,
+so the make still rebuilds release 1.1's database, and the change is a set of patches in ``eco/`` that
+the make applies to a copy in the build folder. The port is not touched.
+
+The register sits in the core side of the register block with one more flop:
+
+* ``commit_parity`` holds ``SWAP_COUNT``'s lowest bit of the cycle before. That bit steps at the edge at
+  which ``SWAP_CYCLES`` takes a swap's time, so a change of it marks the commit one cycle later with the
+  time already in ``SWAP_CYCLES``. The register block needs no new port, and no other unit changes.
+* ``swap_max[15:0]`` takes ``SWAP_CYCLES`` at a marked commit where that is longer. A read that the core
+  side takes without an error returns the register and leaves in it only the swap marked at that edge,
+  so no swap's time is lost to a read. Only the core reset clears it.
+* The read decode maps 0x02C, so a read or write there no longer gives ``apb_pslverr``.
+
+The ECO changes 17 registers of the frozen netlist and adds 17. The equivalence checker compares the
+frozen top's netlist, register by register, with the patched one whose new registers are held at their
+reset value, and lists ``response_error`` as the one register that differs there. The cones of the 16
+low ``response_data`` bits read the new register. Synthesis of the patched RTL restructures logic all
+over the top, so the changed registers take their whole fan-in cones from the new netlist down to
+registers, ports and block pins that the routed database already has, 308 gates. The old cones, 235
+gates that nothing reads after the change, are removed. The new registers are scan flops on the
+``clk_core`` leaves of their neighbours, stitched into the chain of the nearest old register of the
+register block.
+
+The ECO's own goals were set from the patch's synthesized cones before its release run: 325 cells (308
+gates and 17 registers) with a quarter more for the repair buffers of the new nets, so at most 406 cells
+added, and no start cell moved.
