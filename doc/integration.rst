@@ -8,6 +8,34 @@ in the Honolulu-TME plan. These notes give what the chip needs to place, route, 
 block. Every figure comes from the release run of release 1.1, ``make signoff`` in a fresh clone of
 commit 6bf3656 (runs signoff-port-8 and signoff-top-11), unless it names another run.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only register ``SWAP_MAX`` at 0x02C (Honolulu-TME interface, Registers): the
+longest swap since the last read, cleared by the read. Software that polls ``SWAP_CYCLES`` to size its
+migration budget can read ``SWAP_MAX`` instead and miss no slow swap between polls. An APB reset does
+not clear it, but a read that an APB reset abandons after the core side took it has cleared it, so
+firmware treats an APB reset as a read of ``SWAP_MAX``. A write or read at 0x02C no longer gives
+``apb_pslverr``; nothing else in the register map changes.
+
+The register came by ECO on the routed top of release 1.1 (``runs/eco_swap_max.rst``), so of the
+top's views:
+
+* the LEF is that of release 1.1, which ``make views`` checks before it copies anything;
+* the GDS, the netlist and the three SPEF files change inside the register block, where 383 cells were
+  added and 235 removed, and in the chain that the 17 new scan flops join (``scan_chains.txt``);
+* the timing views are written again from the ECO'd database. Against release 1.1's, the functional
+  pins' arcs move by 1.4 ps at most, but ``rst_core_n``'s by 4.3 ps at SS. Three scan outputs come
+  later in shift: ``scan_out[21]`` by 21.5 ps at SS (8.3 ps at FF), ``scan_out[30]`` by 11.4 ps and
+  ``scan_out[14]`` by 6.0 ps. Chain 21 ends on ``u_transport.lost_count[103]``, whose output the new
+  read logic also loads; the other two were not traced. Shift gives these pins 30% of the 10 ns scan
+  period;
+* the constraints and the port's views do not change.
+
+The figures below come from release 1.1's run unless they name release 1.2. The ECO added no clock
+buffer and no pin, so the insertion and pin tables stand; the 17 flops hang on four existing
+``clk_core`` leaves.
+
 Views
 -----
 
