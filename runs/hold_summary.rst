@@ -2,8 +2,8 @@ Hold summary
 ============
 
 Worst hold slack and hold buffers by path class, per level, mode and corner, from the own checks of the
-release run of release 1.1 (``make signoff`` in a fresh clone of commit 6bf3656) on the routed port and
-the routed top, each level timed alone with the parasitics that sign-off extracted. A path counts as
+release run of release 1.2 (``make signoff`` in a fresh clone of commit 7dd7fc6) on the routed port and
+the ECO'd top, each level timed alone with the parasitics that sign-off extracted. A path counts as
 scan when it ends on SI or a lockup, as macro when it starts or ends at an SRAM pin, and as boundary
 when it starts or ends at a level's port or a port instance's pin. A path may fall in several classes.
 Each hold buffer counts once, in the first of scan, macro and boundary that its logic cone reaches,
@@ -32,22 +32,22 @@ sign the levels off.
    channel_port  shift FF     scan           7.5     179     13.84  u_write_data_fifo.g_entry[1].entry[159]$_DFF_P_/SI
    channel_port  shift FF     macro            -       0      0.00  no timed path
    channel_port  shift FF     boundary      63.4     396     31.41  scan_out[3]
-   honolulu_tme  func  SS     all           35.7                    u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
-   honolulu_tme  func  SS     scan          35.7    1280     75.42  u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
+   honolulu_tme  func  SS     all           35.6                    u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
+   honolulu_tme  func  SS     scan          35.6    1280     75.42  u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
    honolulu_tme  func  SS     macro         98.0    1470    102.44  u_tracker.g_bloom[1].u_bank.u_sram.u_macro/wd_in[184]
-   honolulu_tme  func  SS     boundary      50.3    1223     75.41  u_front_end.head_request[3]$_DFFE_PP_/D
-   honolulu_tme  func  FF     all           11.0                    u_front_end.head_set[11]$_DFFE_PP_/D
+   honolulu_tme  func  SS     boundary      49.9    1223     75.41  u_front_end.head_request[3]$_DFFE_PP_/D
+   honolulu_tme  func  FF     all           11.7                    u_front_end.head_set[11]$_DFFE_PP_/D
    honolulu_tme  func  FF     scan          12.0    1280     75.42  u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
    honolulu_tme  func  FF     macro         18.9    1470    102.44  u_tracker.g_bloom[1].u_bank.u_sram.u_macro/wd_in[184]
-   honolulu_tme  func  FF     boundary      11.0    1223     75.41  u_front_end.head_set[11]$_DFFE_PP_/D
-   honolulu_tme  shift SS     all           35.7                    u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
-   honolulu_tme  shift SS     scan          35.7    1280     75.42  u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
+   honolulu_tme  func  FF     boundary      11.7    1223     75.41  u_front_end.head_set[11]$_DFFE_PP_/D
+   honolulu_tme  shift SS     all           35.6                    u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
+   honolulu_tme  shift SS     scan          35.6    1280     75.42  u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
    honolulu_tme  shift SS     macro         98.0    1470    102.44  u_tracker.g_bloom[1].u_bank.u_sram.u_macro/wd_in[184]
-   honolulu_tme  shift SS     boundary     128.9    1223     75.41  scan_out[31]
+   honolulu_tme  shift SS     boundary     129.7    1223     75.41  scan_out[31]
    honolulu_tme  shift FF     all           12.0                    u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
    honolulu_tme  shift FF     scan          12.0    1280     75.42  u_engine.u_copy.batch_line[32]$_DFFE_PP_/SI
    honolulu_tme  shift FF     macro         18.9    1470    102.44  u_tracker.g_bloom[1].u_bank.u_sram.u_macro/wd_in[184]
-   honolulu_tme  shift FF     boundary      58.6    1223     75.41  scan_lockup_3_0/D
+   honolulu_tme  shift FF     boundary      58.4    1223     75.41  scan_lockup_3_0/D
    channel_port: 0 hold buffers of 0.00 um2 lie only on paths between the level's own registers
    honolulu_tme: 25 hold buffers of 1.46 um2 lie only on paths between the level's own registers
    channel_port: 396 boundary hold buffers of 31.41 um2 on paths with ch_* inputs
@@ -56,7 +56,9 @@ sign the levels off.
    honolulu_tme: 263 boundary hold buffers of 18.68 um2 on paths with host_* inputs
 
 The hold buffers are 1.81% of the port's standard-cell area (575 buffers, 45.2 um2 of 2,499.3 um2) and
-2.80% of the top's (3,998 buffers, 254.7 um2 of 9,091.0 um2), against a budget of 10%.
+2.80% of the top's (3,998 buffers, 254.7 um2 of 9,109.0 um2), against a budget of 10%. The ECO of release
+1.2 added no hold buffer; the top's worst hold at FF moved from 11.0 to 11.7 ps in this session, on the
+same path.
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,7 @@ cts-top-bufx,2026-12-25,244cf2e,honolulu_tme,clock tree,22.0,0.0,15.0,12109,,,,l
 cts-top-hb,2026-12-25,244cf2e,honolulu_tme,clock tree,7.5,0.0,10.0,280,,,,layout scripts of the working tree; HB delay cells freed for repair; hold margin 10 ps; 5305 hold cells
 route-top-1,2026-12-25,244cf2e,honolulu_tme,GDS,-86.7,-320.3,7.7,462,0,,,layout scripts of the working tree; routed port views and GDS of 08:17; 4 endpoints fail (scan_in to ports 2 and 3); overflow over the adjusted capacity with free tracks left
 route-top-3,2026-12-25,244cf2e,honolulu_tme,GDS,-56.0,-128.7,10.4,357,0,9610,74883,layout scripts of the working tree; staging SRAMs 20 um above port 0; scan input nets on M6-M7 at double width; sign-off setup -54 ps and shift hold -503 ps (scan_clk buffered as data); SRAM clock buffers over slew
-route-top-5,2026-12-25,1004307,honolulu_tme,GDS,-50.3,-149.6,10.8,365,0,9631,74341,own scan_clk tree; SRAM clock buffers kept; lost port buffers put back; sign-off slack and electrical: setup -50.2 ps on 4 scan_in endpoints; hold +7.8 ps in every mode; electrical passes; 8406 hold cells (6.6% of area); SLVT 5.5%; flat check: setup -69.8 ps on scan_in[6] at SS, clk_core insertion 506 ps, skew 343 ps with the ports channel flops counted
+route-top-5,2026-12-25,1004307,honolulu_tme,GDS,-50.3,-149.6,10.8,365,0,9631,74341,own scan_clk tree; SRAM clock buffers kept; lost port buffers put back; sign-off slack and electrical: setup -50.2 ps on 4 scan_in endpoints; hold +7.8 ps in every mode; electrical passes; 8406 hold cells (6.6% of area); SLVT 5.5%; flat check: setup -69.8 ps on scan_in[6] at SS; clk_core insertion 506 ps; skew 343 ps with the ports channel flops counted
 route-top-6,2026-12-25,0f8cae0,honolulu_tme,GDS,-43.3,-134.1,10.0,566,0,9624,74052,scan input nets at three times the width (tree script of the working tree); sign-off slack and electrical: setup -42.1 ps on 4 scan_in endpoints; hold +7.6 ps in every mode; electrical passes; flat check: setup -56.2 ps on ch3_wd_ready into port 3 (channel budgets counted from the port's registers flat; hold padding of about 270 ps at SS); insertion 516 ps
 signoff-top-1,2026-12-25,849f5c4,honolulu_tme,signoff,,,-3.3,,0,,,working tree after 849f5c4; whole run stopped after its findings; FF hold -3.3 ps at staging SRAM wd_in (2 endpoints); IR VDD 2.20% (limit 2%); equiv error on the ports' rewired scan_in pins; slack setup and electrical passed
 signoff-top-2,2026-12-25,84466d7,honolulu_tme,signoff,,,,335,0,,,working tree after 84466d7 (strap change of 7108606); route ECO (420 hold buffers); PDN M7 and SRAM M5 doubled; slack and IR pass; 3 pins at 365 ps slew behind ECO hold buffers
@@ -56,8 +56,13 @@ trial-port-budget30,2026-12-26,68d7ce5,channel_port,signoff slack,20.4,0.0,0.6,,
 trial-top-budget30,2026-12-26,68d7ce5,honolulu_tme,signoff slack,34.9,0.0,8.5,,,9197.9,69775,uncommitted trial: on trial-port-budget30's views with the core launch buffers; hold buffers 3917; flat earliest core_* 6.0 ps at FF (u_port[0] write data)
 trial-port-floor,2026-12-26,8d36cf7,channel_port,signoff slack,25.7,0.0,7.5,3,,2499.3,11389,core_* -min 30 and every input buffered; hold buffers 374 + 201 = 575 (45.2 um2); power 2.326 mW at SS (sign-off power check)
 trial-top-floor,2026-12-26,8d36cf7,honolulu_tme,signoff slack,28.5,0.0,11.4,,,9273.0,69321,on trial-port-floor's views with the hold floor and the core launch buffers (152); hold buffers 4141 (263.1 um2); flat setup +9.4 ps at SS; power without macros 21.97 mW at SS
-trial-top-setup-margin,2026-12-26,4d26c47,honolulu_tme,signoff slack,55.8,0.0,12.0,,,9091.0,68409,as trial-top-floor with SETUP_SLACK_MARGIN 30; hold buffers 3998 (254.7 um2); flat setup +36.3 ps at SS, hold +7.5 ps at FF; earliest core_* 32.8 ps at FF
+trial-top-setup-margin,2026-12-26,4d26c47,honolulu_tme,signoff slack,55.8,0.0,12.0,,,9091.0,68409,as trial-top-floor with SETUP_SLACK_MARGIN 30; hold buffers 3998 (254.7 um2); flat setup +36.3 ps at SS; hold +7.5 ps at FF; earliest core_* 32.8 ps at FF
 route-port-6,2026-12-26,6bf3656,channel_port,GDS,17.2,0.0,,4,,,,fresh clone built by make signoff; core_* -min 30; every input buffered (657); hold buffers 374 + 201; slack and overflow at global route
 route-top-12,2026-12-26,6bf3656,honolulu_tme,GDS,62.0,0.0,,359,,,,fresh clone built by make signoff; views with the core_* hold floor; 152 core launch buffers; SETUP_SLACK_MARGIN 30; hold buffers 1884 + 1748 + 366; slack and overflow at global route
 signoff-port-8,2026-12-26,6bf3656,channel_port,signoff,25.7,0.0,7.5,,0,2499.3,11389,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; release 1.1; power 2.326 mW at SS; hold buffers 575 (45.2 um2)
 signoff-top-11,2026-12-26,6bf3656,honolulu_tme,signoff,55.8,0.0,12.0,,0,9091.0,68409,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone (101 minutes in all; every own step passed); release 1.1; power 194.55 mW at SS; hold buffers 3998 (254.7 um2); flat setup +36.3 ps and hold +7.5 ps; earliest core_* 32.8 ps at FF
+route-port-7,2026-12-26,7dd7fc6,channel_port,GDS,,,,,,,,fresh clone built by make signoff for release 1.2; DEF byte for byte that of route-port-6
+route-top-13,2026-12-26,7dd7fc6,honolulu_tme,GDS,,,,,,,,fresh clone built by make signoff for release 1.2; the frozen top; DEF byte for byte that of route-top-12
+eco-top-1,2026-12-26,7dd7fc6,honolulu_tme_eco,ECO,,,,,0,9109.0,68557,SWAP_MAX by ECO on route-top-13; 17 registers changed and 17 added; 308 cone gates; 383 cells added and 235 removed; 0 moved or resized; 758 nets routed again with 0 router violations; worst setup before repair -217.6 ps into response_data[10] (estimated wires)
+signoff-port-9,2026-12-26,7dd7fc6,channel_port,signoff,25.7,0.0,7.5,,0,2499.3,11389,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; release 1.2; as signoff-port-8
+signoff-top-eco-1,2026-12-26,7dd7fc6,honolulu_tme_eco,signoff,55.9,0.0,12.0,,0,9109.0,68557,SIGNOFF PASS (30 passed); --record; 8 threads; make signoff in a fresh clone (115 minutes in all; every own step passed); release 1.2; power 194.58 mW at SS; frozen: 383 added; 235 removed; 0 resized; 0 moved; 1031 nets rerouted; flat setup +36.8 ps and hold +7.5 ps; earliest core_* 32.9 ps at FF

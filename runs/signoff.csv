@@ -29,3 +29,18 @@ honolulu_tme,setup_slack_ns,0.055757
 honolulu_tme,synth_cells,42538
 honolulu_tme,timed_endpoints,58099
 honolulu_tme,wire_length_um,1.55159e+06
+honolulu_tme_eco,bench_host_accept_per_kcycle,999
+honolulu_tme_eco,bench_swap_cycles,4447
+honolulu_tme_eco,cell_area_um2,9109.03
+honolulu_tme_eco,core_area_um2,191602
+honolulu_tme_eco,die_area_um2,193600
+honolulu_tme_eco,excepted_endpoints,6201
+honolulu_tme_eco,exceptions,25
+honolulu_tme_eco,hold_slack_ns,0.011985
+honolulu_tme_eco,max_delays_ns,12.191
+honolulu_tme_eco,period_ns,0.941
+honolulu_tme_eco,power_mw,194.576
+honolulu_tme_eco,setup_slack_ns,0.055871
+honolulu_tme_eco,synth_cells,42719
+honolulu_tme_eco,timed_endpoints,58167
+honolulu_tme_eco,wire_length_um,1.55709e+06
