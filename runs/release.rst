@@ -1,6 +1,132 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 7dd7fc6. Its figures come from one run of
+``make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder,
+followed by the release bars of the sign-off command on the port and on the ECO'd top on that build.
+What changed against release 1.1 is in the run record SWAP_MAX by ECO on the routed top.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+     - Result
+   * - ``signoff run`` on ``channel_port``, ``--record``
+     - 8
+     - about 20 minutes
+     - ``SIGNOFF PASS channel_port: 27 passed``
+   * - ``signoff run`` on ``honolulu_tme_eco``, ``--record``
+     - 8
+     - about 70 minutes (its drc check ended at 4,169 s)
+     - ``SIGNOFF PASS honolulu_tme_eco: 30 passed``
+   * - whole ``make signoff``: synthesis, both levels to GDS and the port views, the patched copy and its
+       synthesis, the equivalence sweep and the ECO stage on the routed top, both sign-off runs, own
+       checks, floorplan and scan checks, scan simulations, cut proofs, mutant proofs and protocol
+       cases on the ECO'd top, each with its bad case
+     - 8 (synthesis and own steps 4)
+     - 115 minutes (6,910 s)
+     - ``ALL SIGN-OFF STEPS PASSED``
+
+The port's and the frozen top's DEFs were byte for byte those of release 1.1. At the ECO'd top the
+checks that had nothing to judge were antenna, rebuilt, faults and record; frozen and goals judged the
+ECO. No step failed, and none was left out. The first release build, on commit efa8392, stopped at the
+equivalence sweep (run record SWAP_MAX by ECO on the routed top) and was started anew on 7dd7fc6.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` then ran on the port (19 minutes) and on the ECO'd top
+(81 minutes, 4,845 s), each with its own ``--out`` and 8 threads, on the same build; the port's ran while the last
+own steps of the make were still going. The lines that they printed, without their notes:
+
+.. code-block:: text
+
+   signoff 1.6d: channel_port (block, asap7); logs in /var/cache/rel12/build/signoff/release-channel_port
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 7 s
+   PASS  grid         7 of 7 items passed, 22 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  lvs          7 of 7 items passed, 66 s
+   PASS  parasitics   3 of 3 items passed, 67 s
+   PASS  electrical   13 of 13 items passed, 68 s
+   PASS  slack        36 of 36 items passed, 68 s
+   PASS  corners      11 of 11 items passed, 68 s
+   PASS  equiv        5 of 5 items passed, 141 s
+   PASS  crossings    8 of 8 items passed, 220 s
+   PASS  routing      6 of 6 items passed, 302 s
+   PASS  clocks       13 of 13 items passed, 356 s
+   PASS  constrained  19 of 19 items passed, 356 s
+   PASS  exceptions   3 of 3 items passed, 356 s
+   PASS  sdc          22 of 22 items passed, 357 s
+   PASS  rtl          5 of 5 items passed, 412 s
+   PASS  bench        15 of 15 items passed, 537 s
+   PASS  coverage     3 of 3 items passed, 571 s
+   PASS  drc          3 of 3 items passed, 603 s
+   PASS  power        5 of 5 items passed, 799 s
+   PASS  ir           2 of 2 items passed, 886 s
+   PASS  mutants      2 of 2 items passed, 1123 s
+   PASS  gatesim      20 of 20 items passed, 1156 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_host_accept_per_kcycle=999 bench_swap_cycles=4447 synth_cells=9250 die_area_um2=4346 core_area_um2=4065.8 cell_area_um2=2499.3 wire_length_um=93786 power_mw=2.3261 period_ns=0.941 setup_slack_ns=0.025745 hold_slack_ns=0.007501 timed_endpoints=18079 exceptions=20 excepted_endpoints=5587 max_delays_ns=2.191
+   SIGNOFF PASS channel_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff 1.6d: honolulu_tme_eco (block, asap7); logs in /var/cache/rel12/build/signoff/release-honolulu_tme_eco
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 82 s
+   PASS  structure    7 of 7 items passed, 107 s
+   PASS  placement    4 of 4 items passed, 107 s
+   PASS  crossings    9 of 9 items passed, 290 s
+   PASS  design       14 of 14 items passed, 302 s
+   PASS  frozen       7 of 7 items passed, 394 s
+   PASS  grid         7 of 7 items passed, 442 s
+   PASS  bench        24 of 24 items passed, 447 s
+   PASS  parasitics   3 of 3 items passed, 514 s
+   PASS  electrical   13 of 13 items passed, 516 s
+   PASS  slack        42 of 42 items passed, 523 s
+   PASS  corners      11 of 11 items passed, 528 s
+   PASS  coverage     3 of 3 items passed, 531 s
+   PASS  equiv        6 of 6 items passed, 846 s
+   PASS  rtl          6 of 6 items passed, 940 s
+   PASS  lvs          7 of 7 items passed, 968 s
+   PASS  power        13 of 13 items passed, 1282 s
+   PASS  macros       19 of 19 items passed, 1299 s
+   PASS  routing      6 of 6 items passed, 1753 s
+   PASS  ir           2 of 2 items passed, 1778 s
+   PASS  gatesim      22 of 22 items passed, 2194 s
+   PASS  mutants      2 of 2 items passed, 3734 s
+   PASS  clocks       13 of 13 items passed, 4537 s
+   PASS  exceptions   3 of 3 items passed, 4537 s
+   PASS  constrained  19 of 19 items passed, 4552 s
+   PASS  sdc          30 of 30 items passed, 4554 s
+   PASS  drc          3 of 3 items passed, 4829 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_host_accept_per_kcycle=999 bench_swap_cycles=4447 synth_cells=42719 die_area_um2=1.936e+05 core_area_um2=1.916e+05 cell_area_um2=9109 wire_length_um=1.5571e+06 power_mw=194.58 period_ns=0.941 setup_slack_ns=0.055871 hold_slack_ns=0.011985 timed_endpoints=58167 exceptions=25 excepted_endpoints=6201 max_delays_ns=12.191
+   SIGNOFF PASS honolulu_tme_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Release 1.1
 -----------
 
