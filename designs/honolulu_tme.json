@@ -180,7 +180,8 @@
       "+test=reset_core",
       "+test=reset_channel",
       "+test=reset_sweep",
-      "+test=apb"
+      "+test=apb",
+      "+test=swap_max"
     ]
   },
   "spec": "doc/plan.rst",
