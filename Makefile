@@ -139,12 +139,6 @@ model:
 	@echo "model/murphi/model.mk is missing" >&2; exit 1
 endif
 
-# TOP OF RELEASE 1.2
-# The top that ships is the routed top of release 1.1 after the ECO (ECO OF RELEASE 1.2 below). Its
-# sign-off, the steps after it and the views read it from these folders.
-TOP_ECO_RESULTS := $(BUILD)/honolulu_tme_eco/results
-TOP_ECO_SIGNOFF := $(BUILD)/signoff/honolulu_tme_eco
-
 # LAYOUT
 # flow/flow.mk holds the floorplan, placement, routing and abstract steps of both levels (place-port,
 # place-top), which take the netlists above. The flow reads the functional constraints.
@@ -164,10 +158,9 @@ place-port place-top:
 endif
 
 # SIGN-OFF
-# The port runs first, since the top's check of its levels reads the port's report. The port's routed
-# database comes from the flow's final stage and the top's from the ECO on the frozen top, which is the
-# top that ships. The project's own checks, the scan shift simulations and the cut proofs follow on that
-# top, each with its bad case, and every step runs even when one before it fails.
+# The port runs first, since the top's check of its levels reads the port's report. The routed
+# databases come from the flow's final stage. The project's own checks, the scan shift simulations and
+# the shift-cut proofs follow, each with its bad case, and every step runs even when one before it fails.
 # SIGNOFF_FLAGS=--record writes the figures of both runs to runs/signoff.csv.
 # The steps after the two runs take the layouts as they stand (FLOW_STAGES empty): asking the flow again
 # would merge the port's GDS anew, and the top's run would then find no port run on that GDS.
@@ -180,65 +173,18 @@ ifneq ($(wildcard tests/scan/scan.mk),)
 include tests/scan/scan.mk
 endif
 
-# The proofs below read the top's final netlist from here.
-TOP_RESULTS ?= $(BUILD)/honolulu_tme/results
-
-# The ECO leaves the floorplan as it was and writes no placed DEF, so the floorplan check still reads
-# the frozen top's.
 SIGNOFF_STEPS := own-checks own-checks-bad check-floorplan-channel_port check-floorplan-honolulu_tme check-floorplan-bad \
 	scan-sim-port scan-sim-top scan-sim-bad scan-sim-top-bad scan-length-bad prove-shift-cuts \
 	prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad prove-func-cuts prove-func-cuts-top prove-func-cuts-bad \
-	on-source-prove-mutants on-source-prove-mutants-bad on-source-bench-cases-bad
+	prove-mutants prove-mutants-bad bench-cases-bad
 
-# The steps' inputs on the ECO'd top. The scan files made from its chains go to a folder of their own,
-# since make would take the frozen top's lengths as up to date.
-TOP_ECO_STEPS = TOP_SIGNOFF=$(TOP_ECO_SIGNOFF) TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def TOP_RESULTS=$(TOP_ECO_RESULTS) \
-	SCAN_TOP_NETLIST=$(TOP_ECO_RESULTS)/6_final.v SCAN_TOP_CHAINS=$(TOP_ECO_RESULTS)/scan_chains.txt \
-	SCAN_TOP_OUT=$(SCAN_BUILD)/eco TOP_SOURCE=$(ECO_SRC)
-
-define run_signoff_steps
-for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory FLOW_STAGES= $(TOP_ECO_STEPS) $$step || failed="$$failed $$step"; done
-endef
-
-.PHONY: signoff signoff-steps signoff-frozen-top
-signoff: $(BUILD)/channel_port/results/6_final.def $(PORT_ABSTRACT_FILES) $(BUILD)/honolulu_tme/results/6_final.def \
-		eco-design eco-synth eco-top
+.PHONY: signoff
+signoff: $(BUILD)/channel_port/results/6_final.def $(PORT_ABSTRACT_FILES) $(BUILD)/honolulu_tme/results/6_final.def
 	failed=""; \
 	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/channel_port,$(SIGNOFF_FLAGS)) || failed="$$failed channel_port"; \
-	$(call run_signoff,signoff/honolulu_tme_eco.toml,$(TOP_ECO_SIGNOFF),$(SIGNOFF_FLAGS)) || failed="$$failed honolulu_tme_eco"; \
-	$(run_signoff_steps); \
+	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme,$(SIGNOFF_FLAGS)) || failed="$$failed honolulu_tme"; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory FLOW_STAGES= $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "ALL SIGN-OFF STEPS PASSED"
-
-# The steps alone, on the layouts and sign-off folders of a finished run.
-signoff-steps:
-	failed=""; $(run_signoff_steps); \
-	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "ALL SIGN-OFF STEPS PASSED"
-
-# One target by hand on the ECO'd top, such as on-eco-own-flat-timing or on-eco-clock-insertion.
-on-eco-%:
-	@$(MAKE) --no-print-directory FLOW_STAGES= $(TOP_ECO_STEPS) $*
-
-# The frozen top of release 1.1 is still signed off by hand, after a port run. It takes the layouts as
-# they stand, for the reason above.
-signoff-frozen-top:
-	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme,$(SIGNOFF_FLAGS))
-
-# STEPS ON A COPY OF THE SOURCES
-# The unit proofs read rtl/ in the folder that they run in, and the protocol cases patch copies of it.
-# With TOP_SOURCE set they run in a tree that takes rtl/, model/ and tb/ from that copy and links every
-# other entry to the checkout, and on-source-TARGET runs TARGET there. BUILD is made absolute for it.
-SOURCE_TREE = $(abspath $(TOP_SOURCE))-tree
-
-.PHONY: source-tree
-source-tree:
-	@test -d "$(TOP_SOURCE)/rtl" -a -d "$(TOP_SOURCE)/tb" || { echo "no rtl/ or tb/ in TOP_SOURCE=$(TOP_SOURCE)"; exit 1; }
-	mkdir -p $(SOURCE_TREE)
-	ln -sfn -t $(SOURCE_TREE) $(addprefix $(CURDIR)/,$(filter-out rtl model tb build,$(wildcard *)))
-	ln -sfn -t $(SOURCE_TREE) $(addprefix $(abspath $(TOP_SOURCE))/,rtl model tb)
-
-on-source-%:
-	$(if $(TOP_SOURCE),@$(MAKE) --no-print-directory source-tree && \
-		$(MAKE) --no-print-directory -C $(SOURCE_TREE) BUILD=$(abspath $(BUILD)) TOP_SOURCE= $*,@$(MAKE) --no-print-directory $*)
 
 # PLACED DESIGN GATE
 # The placed port must have every endpoint constrained, every SDC name matched, every macro legal and
@@ -286,16 +232,16 @@ mkdir -p $(dir $(3)) && LIB_FILES="$(PLACED_LIBS) $(4)" NETLIST=$(2) DESIGN=$(1)
 endef
 
 .PHONY: prove-shift-cuts prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad
-prove-shift-cuts-top: $(TOP_RESULTS)/6_final.def
-	$(call prove_shift_cuts,honolulu_tme,$(TOP_RESULTS)/6_final.v,$(BUILD)/proofs/shift_honolulu_tme.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib,channel_port)
+prove-shift-cuts-top: $(BUILD)/honolulu_tme/results/6_final.def
+	$(call prove_shift_cuts,honolulu_tme,$(BUILD)/honolulu_tme/results/6_final.v,$(BUILD)/proofs/shift_honolulu_tme.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib,channel_port)
 
 prove-shift-cuts: $(BUILD)/channel_port/results/6_final.def
 	$(call prove_shift_cuts,channel_port,$(BUILD)/channel_port/results/6_final.v,$(BUILD)/proofs/shift_channel_port.log)
 
 # At the top, a port output that reaches an SRAM's write enable must fail the partition boundary check.
-prove-shift-cuts-top-bad: $(TOP_RESULTS)/6_final.def
+prove-shift-cuts-top-bad: $(BUILD)/honolulu_tme/results/6_final.def
 	mkdir -p $(BUILD)/proofs
-	python3 tests/cases/shift_proof_bad/port_to_sram.py $(TOP_RESULTS)/6_final.v $(BUILD)/proofs/shift_top_bad.v
+	python3 tests/cases/shift_proof_bad/port_to_sram.py $(BUILD)/honolulu_tme/results/6_final.v $(BUILD)/proofs/shift_top_bad.v
 	! ( $(call prove_shift_cuts,honolulu_tme,$(BUILD)/proofs/shift_top_bad.v,$(BUILD)/proofs/shift_top_bad.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib,channel_port) )
 	grep -q "^FAIL .* reaches .*/we_in of fakeram" $(BUILD)/proofs/shift_top_bad.log
 
@@ -317,8 +263,8 @@ mkdir -p $(dir $(3)) && LIB_FILES="$(PLACED_LIBS) $(4)" NETLIST=$(2) DESIGN=$(1)
 endef
 
 .PHONY: prove-func-cuts prove-func-cuts-top prove-func-cuts-bad
-prove-func-cuts-top: $(TOP_RESULTS)/6_final.def
-	$(call prove_func_cuts,honolulu_tme,$(TOP_RESULTS)/6_final.v,$(BUILD)/proofs/func_honolulu_tme.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib,channel_port)
+prove-func-cuts-top: $(BUILD)/honolulu_tme/results/6_final.def
+	$(call prove_func_cuts,honolulu_tme,$(BUILD)/honolulu_tme/results/6_final.v,$(BUILD)/proofs/func_honolulu_tme.log,$(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib,channel_port)
 
 prove-func-cuts: $(BUILD)/channel_port/results/6_final.def
 	$(call prove_func_cuts,channel_port,$(BUILD)/channel_port/results/6_final.v,$(BUILD)/proofs/func_channel_port.log)
@@ -336,109 +282,9 @@ include scripts/proofs/mutants/mutants.mk
 include scripts/proofs/protocol/protocol_m2_m7.mk
 include scripts/proofs/protocol/protocol_m3_m6.mk
 
-# ECO OF RELEASE 1.2
-# Release 1.1's RTL, model and testbench stay as they are, so the make still rebuilds release 1.1's
-# database. Each change since then is a patch in eco/ (patch -p1), applied in name order to a copy of
-# rtl/, model/ and tb/ in the build folder, and the patched RTL is synthesized on its own.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(shell find rtl model tb -type f)
-ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO_SYNTH := $(ECO)/synth
-
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_SRC)/patched
-
-$(ECO_SRC)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	printf '%s\n' $(ECO_PATCHES) > $@
-
-# The patched copy's design description, with the testbench runs that the ECO adds.
-ECO_RUNS := swap_max
-ECO_DESIGN := $(ECO)/honolulu_tme_eco.json
-
-.PHONY: eco-design
-eco-design: $(ECO_DESIGN)
-
-$(ECO_DESIGN): $(ECO_SRC)/patched designs/honolulu_tme.json scripts/eco/design.py
-	python3 scripts/eco/design.py designs/honolulu_tme.json $@ --source $(ECO_SRC) $(foreach run,$(ECO_RUNS),--run $(run))
-
-eco-synth: $(ECO_SYNTH)/synth.v
-
-$(ECO_SYNTH)/synth.v: $(ECO_SRC)/patched constraints/honolulu_tme.func.sdc tools/synth.tcl tools/tools.mk
-	$(call synthesize,honolulu_tme,$(ECO_SYNTH),constraints/honolulu_tme.func.sdc,$(ECO_TOP_RTL),-blackbox channel_port -macro_libs "$(MACRO_LIBS)" -macro_lefs "$(MACRO_LEFS)")
-
-# THE ECO STAGE
-# The changed registers and their cones are found in the two netlists, and the stage makes the edits on
-# the frozen routed top (flow/scripts/eco_stage.tcl) in a folder of its own; the flow's last steps then
-# write the final database, netlist and GDS there.
-FROZEN_TOP := $(BUILD)/honolulu_tme/results
-ECO_RESULTS := $(BUILD)/honolulu_tme_eco/results
-ECO_LIBS = $(PLACED_LIBS) $(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib
-FLOW_SDC_honolulu_tme_eco := constraints/honolulu_tme.func.sdc
-
-.PHONY: eco-cones eco-top
-eco-cones: $(ECO_RESULTS)/eco_edits.tcl
-eco-top: $(ECO_RESULTS)/6_final.def
-
-# The equivalence checker compares the frozen netlist with a copy of the new one whose new registers are
-# held at their reset value. A register that differs there, or whose cone reads a new register, changed.
-ECO_COMPARE := $(ECO)/compare
-eco_cones = python3 scripts/eco/cones.py --old $(TOP_SYNTH)/synth.v --new $(ECO_SYNTH)/synth.v \
-	--routed $(FROZEN_TOP)/6_final.v $(foreach lib,$(ECO_LIBS),--lib $(lib))
-
-$(ECO_COMPARE)/report.json: $(TOP_SYNTH)/synth.v $(ECO_SYNTH)/synth.v $(FROZEN_TOP)/6_final.def scripts/eco/cones.py \
-		$(ECO_EQUIVALENCE_JOB)
-	mkdir -p $(ECO)
-	$(eco_cones) --tied $(ECO)/held.v
-	$(call compare_registers,$(ECO_COMPARE),$(TOP_SYNTH)/synth.v,$(ECO)/held.v,$(SYNTH_LIBS) $(MACRO_LIBS) $(PORT_ABSTRACT)/channel_port_slow.lib)
-	test -f $@
-
-$(ECO_RESULTS)/eco_edits.tcl: $(ECO_COMPARE)/report.json
-	mkdir -p $(@D)
-	$(eco_cones) --compared $< --edits $@ --summary $(ECO_RESULTS)/eco_cones.json
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_edits.tcl flow/scripts/eco_stage.tcl flow/honolulu_tme_eco/config.mk
-	rm -f $@
-	cp $(FROZEN_TOP)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(FROZEN_TOP)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	cp $(FROZEN_TOP)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(call flow_make,honolulu_tme_eco,ECO_EDITS=$(abspath $<) ECO_CHAINS_IN=$(abspath $(FROZEN_TOP))/scan_chains.txt \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_stage.tcl RUN_LOG_NAME_STEM=eco run)
-	test -f $@
-
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
-	$(call flow_make,honolulu_tme_eco,do-6_final.sdc do-6_report do-gds)
-
-# The picture of the ECO'd top marks the cells that the stage added.
-ECO_IMAGE := $(BUILD)/honolulu_tme_eco/reports/final.png
-
-.PHONY: eco-image
-eco-image: $(ECO_IMAGE)
-
-$(ECO_IMAGE): $(ECO_RESULTS)/6_final.def flow/scripts/layout_image.tcl
-	HIGHLIGHT_FILE=$(abspath $(BUILD)/honolulu_tme_eco/reports/eco_cells.txt) MARKS_FILE=$(abspath $(@:.png=_marks.txt)) \
-		$(call layout_image,honolulu_tme_eco,$<,$(@:.png=_plain.png))
-	convert $(@:.png=_plain_full.png) -fill none -stroke "#00ff00" -strokewidth 3 -draw "$$(cat $(@:.png=_marks.txt))" -colors 16 $@
-
-# The sign-off's [frozen] exceptions name the cells that the stage removed and the registers that it
-# added. The list is committed, written from a finished stage.
-.PHONY: eco-frozen-list
-eco-frozen-list: $(ECO_RESULTS)/6_1_fill.odb
-	python3 scripts/eco/frozen_except.py $(BUILD)/honolulu_tme_eco/reports/eco.log $(ECO_RESULTS)/eco_cones.json \
-		signoff/honolulu_tme_eco_frozen.toml
-
 # CONTINUOUS INTEGRATION
-# The testbench of the patched copy, with the runs that the ECO adds, beside release 1.1's in bench.
-.PHONY: bench-eco
-bench-eco: eco-design
-	$(call run_signoff,signoff/honolulu_tme_eco.toml,$(BUILD)/signoff/top-bench-eco,--only lock$(comma)design$(comma)bench)
-
 .PHONY: ci
-ci: bench bench-eco coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \
+ci: bench coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
 	prove-shift-cuts-bad prove-func-cuts prove-func-cuts-bad scan-sim-port scan-sim-bad scan-length-bad \
 	prove-mutants prove-mutants-bad bench-cases-bad

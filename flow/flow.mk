@@ -115,18 +115,20 @@ $(SRAM_LIBERTY)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, Liberty for each corner, netlist, sign-off's parasitics for each corner and the
 # constraints of both modes, in build/views/LEVEL, from the databases that sign-off judged. The port's LEF
-# and Liberty are the views that the top was built with. The top's come from the ECO'd top and its
-# sign-off folder, and are written like the port's, one corner a session from the SDC without
-# set_driving_cell, with every arc counted from the top's clock pins.
+# and Liberty are the views that the top was built with. The top's are written like the port's, one
+# corner a session from the SDC without set_driving_cell, with every arc counted from the top's clock pins.
 # The views are copied with FLOW_STAGES empty, since asking the flow again would merge the GDS anew.
 VIEWS := $(BUILD)/views
 TOP_VIEWS := $(BUILD)/honolulu_tme/views
-TOP_ECO_VIEWS := $(BUILD)/honolulu_tme_eco/views
-TOP_VIEW_FILES := $(foreach corner,slow typical fast,$(TOP_ECO_VIEWS)/honolulu_tme_$(corner).lib)
+TOP_VIEW_FILES := $(TOP_VIEWS)/honolulu_tme_slow.lib $(TOP_VIEWS)/honolulu_tme_typical.lib \
+	$(TOP_VIEWS)/honolulu_tme_fast.lib
 VIEW_CORNERS := SS TT FF
 
-# FROZEN TOP
-# Only its LEF is used, to judge the ECO'd top's.
+# The timer's abstract closes every layer over the whole 440 um square. The chip may use the notch and
+# route over the block above M7, so the top's LEF is closed only over the L (DIE_AREA) on M1 to M7.
+TOP_OUTLINE := 0_0_440_220 0_220_220_440
+TOP_LAYERS := M1 M2 M3 M4 M5 M6 M7
+
 $(TOP_VIEWS)/honolulu_tme.sdc: $(call flow_results,honolulu_tme)/6_final.def $(FLOW_SDC_honolulu_tme)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(FLOW_SDC_honolulu_tme) > $@
@@ -135,82 +137,32 @@ $(TOP_VIEWS)/honolulu_tme_%.lib: $(TOP_VIEWS)/honolulu_tme.sdc flow/scripts/top_
 	$(call flow_make,honolulu_tme,CORNERS=$* VIEWS_DIR=$(abspath $(TOP_VIEWS)) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$* run)
 
-$(TOP_VIEWS)/honolulu_tme.lef: $(TOP_VIEWS)/honolulu_tme_slow.lib
-
-# ECO'D TOP
-# Each session reads the ECO'd database and the flow's extraction of it from the ECO's results, as the
-# frozen top's did from its own.
-$(TOP_ECO_VIEWS)/honolulu_tme.sdc: $(TOP_ECO_RESULTS)/6_final.def $(FLOW_SDC_honolulu_tme)
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(FLOW_SDC_honolulu_tme) > $@
-
-$(TOP_ECO_VIEWS)/honolulu_tme_%.lib: $(TOP_ECO_VIEWS)/honolulu_tme.sdc flow/scripts/top_views.tcl
-	$(call flow_make,honolulu_tme_eco,CORNERS=$* VIEWS_DIR=$(abspath $(TOP_ECO_VIEWS)) \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/top_views.tcl RUN_LOG_NAME_STEM=views_$* run)
-
-$(TOP_ECO_VIEWS)/honolulu_tme.lef: $(TOP_ECO_VIEWS)/honolulu_tme_slow.lib
-
-# LEF FOR THE CHIP
-# The timer's abstract closes every layer over the whole 440 um square. The chip may use the notch and
-# route over the block above M7, so the top's LEF is closed only over the L (DIE_AREA) on M1 to M7.
-TOP_OUTLINE := 0_0_440_220 0_220_220_440
-TOP_LAYERS := M1 M2 M3 M4 M5 M6 M7
-
-$(TOP_VIEWS)/shipped/honolulu_tme.lef $(TOP_ECO_VIEWS)/shipped/honolulu_tme.lef: %/shipped/honolulu_tme.lef: \
-		%/honolulu_tme.lef scripts/lef_outline.py
-	mkdir -p $(@D)
-	python3 scripts/lef_outline.py $< $@ $(foreach rect,$(TOP_OUTLINE),--rect "$(subst _, ,$(rect))") --layers "$(TOP_LAYERS)"
-
-# The ECO must leave the top's LEF as release 1.1 handed it on, with the same macro, pins and
-# obstructions. Comment lines are left out, since they carry the tool's version.
-# $(1) frozen top's LEF, $(2) LEF to judge, $(3) differences
-define same_lef
-test -s $(1) -a -s $(2) && diff <(grep -v '^ *#' $(1)) <(grep -v '^ *#' $(2)) > $(3) && \
-	echo "$(2): macro, pins and obstructions as in $(1)" || { echo "$(2) differs from $(1):"; head -n 20 $(3); false; }
-endef
-
-SHIPPED_LEFS := $(TOP_VIEWS)/shipped/honolulu_tme.lef $(TOP_ECO_VIEWS)/shipped/honolulu_tme.lef
-
-.PHONY: views-lef views-lef-bad
-views-lef: $(SHIPPED_LEFS)
-	$(call same_lef,$(TOP_VIEWS)/shipped/honolulu_tme.lef,$(TOP_ECO_VIEWS)/shipped/honolulu_tme.lef,$(TOP_ECO_VIEWS)/shipped/lef.diff)
-
-# The comparison must refuse a copy of the ECO'd LEF whose first pin is moved 1 um along the edge.
-views-lef-bad: $(SHIPPED_LEFS)
-	mkdir -p $(TOP_ECO_VIEWS)/bad
-	awk '/^  PIN / { pin = 1 } pin && /^ *RECT / && !moved { x0 = $$2; x1 = $$4; sub(x0, x0 + 1); sub(x1, x1 + 1); moved = 1 } { print }' \
-		$(TOP_ECO_VIEWS)/shipped/honolulu_tme.lef > $(TOP_ECO_VIEWS)/bad/honolulu_tme.lef
-	! ( $(call same_lef,$(TOP_VIEWS)/shipped/honolulu_tme.lef,$(TOP_ECO_VIEWS)/bad/honolulu_tme.lef,$(TOP_ECO_VIEWS)/bad/lef.diff) )
-	test $$(grep -c '^[<>] *RECT' $(TOP_ECO_VIEWS)/bad/lef.diff) = 2
-
-# COPIES
-# $(1) level, $(2) folder of its LEF and Liberty, $(3) its layout, $(4) its sign-off folder, $(5) what the
-# views are for
+# $(1) level, $(2) folder of its LEF and Liberty, $(3) what the views are for
 define copy_views
 mkdir -p $(VIEWS)/$(1)
 python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print("Sign-off verdict of", r["name"] + ":", r["verdict"])' \
-	$(4)/report.json > $(VIEWS)/$(1)/README
-cp $(3)/6_final.gds $(VIEWS)/$(1)/$(1).gds
-cp $(3)/6_final.v $(VIEWS)/$(1)/$(1).v
-$(foreach corner,$(VIEW_CORNERS),cp $(4)/parasitics/$(corner).spef $(VIEWS)/$(1)/$(1)_$(corner).spef
+	$(BUILD)/signoff/$(1)/report.json > $(VIEWS)/$(1)/README
+cp $(call flow_results,$(1))/6_final.gds $(VIEWS)/$(1)/$(1).gds
+cp $(call flow_results,$(1))/6_final.v $(VIEWS)/$(1)/$(1).v
+$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/signoff/$(1)/parasitics/$(corner).spef $(VIEWS)/$(1)/$(1)_$(corner).spef
 )
 cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(2)/$(1).lef $(VIEWS)/$(1)/
 for corner in slow typical fast; do cp $(2)/$(1)_$$corner.lib $(VIEWS)/$(1)/; done
-printf '%s\n' "Written by make views at commit $$(git rev-parse --short HEAD) from the layout in $(3)." "$(5)" \
+printf '%s\n' "Written by make views at commit $$(git rev-parse --short HEAD) from the layout in $(BUILD)." "$(3)" \
 	>> $(VIEWS)/$(1)/README
 cat $(VIEWS)/$(1)/README
 endef
 
-# The LEF is judged, and its bad case refused, before the old views are removed.
 .PHONY: views views-copy
 views:
 	$(MAKE) --no-print-directory FLOW_STAGES= views-copy
 
-views-copy: $(PORT_ABSTRACT_FILES) $(TOP_VIEW_FILES) $(TOP_ECO_RESULTS)/6_final.def views-lef views-lef-bad
+views-copy: $(PORT_ABSTRACT_FILES) $(TOP_VIEW_FILES) $(call flow_results,honolulu_tme)/6_final.def
 	rm -rf $(VIEWS)
-	$(call copy_views,channel_port,$(PORT_ABSTRACT),$(call flow_results,channel_port),$(BUILD)/signoff/channel_port,These views are for building honolulu_tme. The clk_ch arcs count from the mean arrival at the port's channel registers.)
-	$(call copy_views,honolulu_tme,$(TOP_ECO_VIEWS),$(TOP_ECO_RESULTS),$(TOP_ECO_SIGNOFF),These are the block's views for the chip. Its LEF is that of release 1.1.)
-	cp $(TOP_ECO_VIEWS)/shipped/honolulu_tme.lef $(VIEWS)/honolulu_tme/honolulu_tme.lef
+	$(call copy_views,channel_port,$(PORT_ABSTRACT),These views are for building honolulu_tme. The clk_ch arcs count from the mean arrival at the port's channel registers.)
+	$(call copy_views,honolulu_tme,$(TOP_VIEWS),These are the block's views for the chip.)
+	python3 scripts/lef_outline.py $(TOP_VIEWS)/honolulu_tme.lef $(VIEWS)/honolulu_tme/honolulu_tme.lef \
+		$(foreach rect,$(TOP_OUTLINE),--rect "$(subst _, ,$(rect))") --layers "$(TOP_LAYERS)"
 	ls -l $(VIEWS)/channel_port $(VIEWS)/honolulu_tme
 
 # PICTURES AND CHECKS

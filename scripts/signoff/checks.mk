@@ -32,11 +32,6 @@ TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
 PORT_VIEWS ?= $(BUILD)/channel_port/abstract
 HOLD_PATTERN ?= hold[0-9]*
 
-# The simulations take rtl/ and tb/ from the checkout, or from the copy of the sources in TOP_SOURCE
-# (the ECO's patched copy when they judge the ECO'd top).
-TOP_SOURCE ?=
-top_source = $(if $(TOP_SOURCE),$(addprefix $(TOP_SOURCE)/,$(1)),$(1))
-
 # LIBRARIES
 # The timer drops the clock arc of an ICG whose test enable is held at 1, which leaves the registers
 # behind it untimed in shift. The sessions read copies of the flop libraries without that arc condition.
@@ -239,10 +234,9 @@ TOP_BENCH_MODELS = $(filter tb/models/%,$(shell python3 -c 'import json, sys; pr
 # $(1) test, $(2) run folder, $(3) patch or nothing
 define top_simulation
 @rm -rf $(2) && mkdir -p $(2)
-$(if $(3),@mkdir -p $(2)/rtl && cp -r $(call top_source,rtl)/. $(2)/rtl/ && patch -s -d $(2) -p1 < $(3))
-@printf '%s\n' $(if $(3),$(patsubst rtl/%,$(2)/rtl/%,$(TOP_RTL)),$(call top_source,$(TOP_RTL))) $(call top_source,$(TOP_BENCH_MODELS)) \
-	scripts/signoff/top_bench.sv > $(2)/files.f
-@echo "simulation +test=$(1)$(if $(TOP_SOURCE), on $(TOP_SOURCE)), log in $(2)/run.log"
+$(if $(3),@mkdir -p $(2)/rtl && cp -r rtl/. $(2)/rtl/ && patch -s -d $(2) -p1 < $(3))
+@printf '%s\n' $(if $(3),$(patsubst rtl/%,$(2)/rtl/%,$(TOP_RTL)),$(TOP_RTL)) $(TOP_BENCH_MODELS) scripts/signoff/top_bench.sv > $(2)/files.f
+@echo "simulation +test=$(1), log in $(2)/run.log"
 @$(call simulate_rtl,$(2)/files.f,top_bench,+test=$(1),$(2)/run.log,600); \
 	grep -E '^(ok|MISS) |^ ' $(2)/run.log > $(2)/result.txt; cat $(2)/result.txt
 endef
@@ -273,7 +267,7 @@ own-latency-bad:
 # The cells come from the kit's models through the scan simulation's list, which adds the LVT and SLVT
 # copies, and the SRAMs from the bench's models. The run starts with every flop and latch unknown.
 NETLIST_CELLS := $(BUILD)/scan/cells.f
-NETLIST_SRAM_MODELS = $(call top_source,$(filter tb/models/fakeram%,$(TOP_BENCH_MODELS)))
+NETLIST_SRAM_MODELS = $(filter tb/models/fakeram%,$(TOP_BENCH_MODELS))
 NETLIST_SIMULATION_SECONDS ?= 600
 
 # $(1) run folder, $(2) top netlist

@@ -9,10 +9,6 @@ SCAN_PORT_CHAINS ?= $(BUILD)/channel_port/results/scan_chains.txt
 SCAN_TOP_CHAINS ?= $(BUILD)/honolulu_tme/results/scan_chains.txt
 SCAN_BENCH := tests/scan/scan_shift.sv
 
-# The files made from the top's chains go to SCAN_TOP_OUT. Another top's netlist and chains need a folder
-# of their own, or make takes the lengths and the cut netlist already there as up to date.
-SCAN_TOP_OUT ?= $(SCAN_BUILD)
-
 # The flow's last stage writes the netlist beside the DEF.
 $(BUILD)/%/results/6_final.v: $(BUILD)/%/results/6_final.def ;
 
@@ -47,9 +43,9 @@ $(SCAN_BUILD)/port_lengths.txt: $(SCAN_PORT_CHAINS) tests/scan/chain_lengths.py
 	mkdir -p $(@D)
 	python3 tests/scan/chain_lengths.py $(SCAN_PORT_CHAINS) $@ --limit $(SCAN_CHAIN_LIMIT) 2>&1 | tee $(SCAN_BUILD)/port_lengths.log
 
-$(SCAN_TOP_OUT)/top_lengths.txt: $(SCAN_TOP_CHAINS) $(SCAN_PORT_CHAINS) tests/scan/chain_lengths.py
+$(SCAN_BUILD)/top_lengths.txt: $(SCAN_TOP_CHAINS) $(SCAN_PORT_CHAINS) tests/scan/chain_lengths.py
 	mkdir -p $(@D)
-	python3 tests/scan/chain_lengths.py $(SCAN_TOP_CHAINS) $@ --partition $(SCAN_PORT_CHAINS) --limit $(SCAN_CHAIN_LIMIT) 2>&1 | tee $(SCAN_TOP_OUT)/top_lengths.log
+	python3 tests/scan/chain_lengths.py $(SCAN_TOP_CHAINS) $@ --partition $(SCAN_PORT_CHAINS) --limit $(SCAN_CHAIN_LIMIT) 2>&1 | tee $(SCAN_BUILD)/top_lengths.log
 
 # The bound must refuse the port's own chains when it is set below their length.
 .PHONY: scan-length-bad
@@ -68,7 +64,7 @@ $(SCAN_BAD_NETLIST): $(SCAN_PORT_NETLIST) $(SCAN_PORT_CHAINS) tests/scan/cut_lin
 	python3 tests/scan/cut_link.py $(SCAN_PORT_NETLIST) $(SCAN_PORT_CHAINS) $@ --chain 1
 
 # A copy of the top netlist whose chain 5 is cut among the top's own flops.
-SCAN_TOP_BAD_NETLIST := $(SCAN_TOP_OUT)/top_bad/honolulu_tme.v
+SCAN_TOP_BAD_NETLIST := $(SCAN_BUILD)/top_bad/honolulu_tme.v
 
 $(SCAN_TOP_BAD_NETLIST): $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) tests/scan/cut_link.py
 	mkdir -p $(@D)
@@ -93,13 +89,13 @@ scan-sim-port: $(SCAN_BUILD)/cells.f $(SCAN_PORT_NETLIST) $(SCAN_BUILD)/port_len
 	grep '^chain\|SCAN SHIFT' $(SCAN_BUILD)/port/shift.log
 	grep -qx 'SCAN SHIFT PASS' $(SCAN_BUILD)/port/shift.log
 
-scan-sim-top: $(SCAN_BUILD)/cells.f $(SCAN_PORT_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_TOP_OUT)/top_lengths.txt $(SCAN_BENCH) tests/scan/top_bench.sv
+scan-sim-top: $(SCAN_BUILD)/cells.f $(SCAN_PORT_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BUILD)/top_lengths.txt $(SCAN_BENCH) tests/scan/top_bench.sv
 	$(scan_simulator)
-	$(call scan_file_list,$(SCAN_TOP_OUT)/top,$(SCAN_SRAM_MODELS) $(SCAN_PORT_NETLIST) $(SCAN_TOP_NETLIST),top_bench)
-	$(call simulate_netlist,$(SCAN_TOP_OUT)/top/files.f,top_bench,+chain_lengths=$(SCAN_TOP_OUT)/top_lengths.txt,$(SCAN_TOP_OUT)/top/shift.log,1800) || \
-		{ tail -n 20 $(SCAN_TOP_OUT)/top/shift.log; exit 1; }
-	grep '^chain\|SCAN SHIFT' $(SCAN_TOP_OUT)/top/shift.log
-	grep -qx 'SCAN SHIFT PASS' $(SCAN_TOP_OUT)/top/shift.log
+	$(call scan_file_list,$(SCAN_BUILD)/top,$(SCAN_SRAM_MODELS) $(SCAN_PORT_NETLIST) $(SCAN_TOP_NETLIST),top_bench)
+	$(call simulate_netlist,$(SCAN_BUILD)/top/files.f,top_bench,+chain_lengths=$(SCAN_BUILD)/top_lengths.txt,$(SCAN_BUILD)/top/shift.log,1800) || \
+		{ tail -n 20 $(SCAN_BUILD)/top/shift.log; exit 1; }
+	grep '^chain\|SCAN SHIFT' $(SCAN_BUILD)/top/shift.log
+	grep -qx 'SCAN SHIFT PASS' $(SCAN_BUILD)/top/shift.log
 
 # The broken netlist must fail, and on the cut chain: a run that stops for another reason fails the target.
 scan-sim-bad: $(SCAN_BUILD)/cells.f $(SCAN_BAD_NETLIST) $(SCAN_BUILD)/port_lengths.txt $(SCAN_BENCH) tests/scan/port_bench.sv
@@ -110,10 +106,10 @@ scan-sim-bad: $(SCAN_BUILD)/cells.f $(SCAN_BAD_NETLIST) $(SCAN_BUILD)/port_lengt
 	grep -q '^chain 1: .* FAIL$$' $(SCAN_BUILD)/bad/shift.log
 	grep -q 'SCAN SHIFT FAIL' $(SCAN_BUILD)/bad/shift.log
 
-scan-sim-top-bad: $(SCAN_BUILD)/cells.f $(SCAN_PORT_NETLIST) $(SCAN_TOP_BAD_NETLIST) $(SCAN_TOP_OUT)/top_lengths.txt $(SCAN_BENCH) tests/scan/top_bench.sv
+scan-sim-top-bad: $(SCAN_BUILD)/cells.f $(SCAN_PORT_NETLIST) $(SCAN_TOP_BAD_NETLIST) $(SCAN_BUILD)/top_lengths.txt $(SCAN_BENCH) tests/scan/top_bench.sv
 	$(scan_simulator)
-	$(call scan_file_list,$(SCAN_TOP_OUT)/top_bad,$(SCAN_SRAM_MODELS) $(SCAN_PORT_NETLIST) $(SCAN_TOP_BAD_NETLIST),top_bench)
-	! $(call simulate_netlist,$(SCAN_TOP_OUT)/top_bad/files.f,top_bench,+chain_lengths=$(SCAN_TOP_OUT)/top_lengths.txt,$(SCAN_TOP_OUT)/top_bad/shift.log,1800)
-	grep '^chain\|SCAN SHIFT' $(SCAN_TOP_OUT)/top_bad/shift.log
-	grep -q '^chain 5: .* FAIL$$' $(SCAN_TOP_OUT)/top_bad/shift.log
-	grep -q 'SCAN SHIFT FAIL' $(SCAN_TOP_OUT)/top_bad/shift.log
+	$(call scan_file_list,$(SCAN_BUILD)/top_bad,$(SCAN_SRAM_MODELS) $(SCAN_PORT_NETLIST) $(SCAN_TOP_BAD_NETLIST),top_bench)
+	! $(call simulate_netlist,$(SCAN_BUILD)/top_bad/files.f,top_bench,+chain_lengths=$(SCAN_BUILD)/top_lengths.txt,$(SCAN_BUILD)/top_bad/shift.log,1800)
+	grep '^chain\|SCAN SHIFT' $(SCAN_BUILD)/top_bad/shift.log
+	grep -q '^chain 5: .* FAIL$$' $(SCAN_BUILD)/top_bad/shift.log
+	grep -q 'SCAN SHIFT FAIL' $(SCAN_BUILD)/top_bad/shift.log
