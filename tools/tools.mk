@@ -61,21 +61,6 @@ $(SYNTHESIS) ref --top $(1) $(foreach parameter,$(7),-G $(parameter)) $(foreach 
 cd $$(realpath $(2)) && $(EQUIVALENCE) --config $(CURDIR)/$(6) 2>&1 | tee check.log
 endef
 
-# REGISTERS THAT AN ECO CHANGES
-# One sweep of the checker over two netlists paired by register name, which lists every compare point
-# that differs. It answers with exit 2 and the list in its report, which the ECO's script reads and
-# refuses unless every point was decided.
-# $(1) check folder, $(2) golden netlist, $(3) candidate netlist, $(4) libraries
-ECO_EQUIVALENCE_JOB := tools/eqcheck_eco.yaml
-
-define compare_registers
-rm -rf $(1) && mkdir -p $(1)/in/lib
-cp $(4) $(1)/in/lib/
-cp $(2) $(1)/in/golden.v
-cp $(3) $(1)/in/candidate.v
-cd $$(realpath $(1)) && { $(EQUIVALENCE) --config $(CURDIR)/$(ECO_EQUIVALENCE_JOB) > check.out 2>&1; echo "exit $$?" >> check.out; tail -n 4 check.out; }
-endef
-
 # SIGN-OFF
 # $(1) configuration, $(2) output folder, $(3) further words
 define run_signoff
