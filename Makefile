@@ -178,12 +178,21 @@ SIGNOFF_STEPS := own-checks own-checks-bad check-floorplan-channel_port check-fl
 	prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad prove-func-cuts prove-func-cuts-top prove-func-cuts-bad \
 	prove-mutants prove-mutants-bad bench-cases-bad
 
-.PHONY: signoff
+define run_signoff_steps
+for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory FLOW_STAGES= $$step || failed="$$failed $$step"; done
+endef
+
+.PHONY: signoff signoff-steps
 signoff: $(BUILD)/channel_port/results/6_final.def $(PORT_ABSTRACT_FILES) $(BUILD)/honolulu_tme/results/6_final.def
 	failed=""; \
 	$(call run_signoff,signoff/channel_port.toml,$(BUILD)/signoff/channel_port,$(SIGNOFF_FLAGS)) || failed="$$failed channel_port"; \
 	$(call run_signoff,signoff/honolulu_tme.toml,$(BUILD)/signoff/honolulu_tme,$(SIGNOFF_FLAGS)) || failed="$$failed honolulu_tme"; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory FLOW_STAGES= $$step || failed="$$failed $$step"; done; \
+	$(run_signoff_steps); \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "ALL SIGN-OFF STEPS PASSED"
+
+# The steps alone, on the layouts and sign-off folders of a finished run.
+signoff-steps:
+	failed=""; $(run_signoff_steps); \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "ALL SIGN-OFF STEPS PASSED"
 
 # PLACED DESIGN GATE
