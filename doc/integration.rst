@@ -471,7 +471,8 @@ domain that it resets. Resets may overlap in any order.
      - the engine, the remap table, the core side of every port
    * - ``rst_chN_n``
      - 10 ns
-     - the channel side of port N
+     - the channel side of port N and controller N, which drops the requests and read data that it
+       holds
    * - ``apb_presetn``
      - 40 ns
      - the APB side of the register block and the register values

@@ -44,13 +44,15 @@ domain that it resets. A reset must stay asserted for at least its minimum lengt
      - the engine, the remap table (cold reset), the core side of every port
    * - ``rst_chN_n``
      - 10 ns (8 ``clk_ch`` cycles)
-     - the channel side of port N
+     - the channel side of port N and controller N, which drops the requests and read data that it
+       holds
    * - ``apb_presetn``
      - 40 ns (4 ``pclk`` cycles)
      - the APB side of the register block and the register values
 
 Resets may overlap in any order. The lengths cover three cycles of the slowest clock that each reset
-must clear plus the two-flop synchronizers on both sides of every crossing.
+must clear plus the two-flop synchronizers on both sides of every crossing. These periods are the only
+ones supported.
 
 Top-level pins
 --------------
@@ -191,9 +193,11 @@ APB (``pclk``)
 
 An APB4 slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and
-``apb_pslverr``. Every access inserts wait states while it crosses to ``clk_core`` and back, about 6
-``pclk`` cycles at most. ``apb_pstrb`` is honoured per byte on writes and ``apb_pprot`` is ignored.
-``apb_pslverr`` is set, with no effect on any register, for an unmapped or unaligned address
+``apb_pslverr``. Every access inserts wait states while it crosses to ``clk_core`` and back, three at
+the periods of `Clocks and resets`_. Every access except a ``TBL_CMD`` read also waits while a table
+command runs. ``apb_pstrb`` is honoured per byte on writes and ``apb_pprot`` is ignored.
+``apb_pslverr`` is set, with no effect on any register other than the refused bit of ``TBL_CMD``, for
+an unmapped or unaligned address
 (``apb_paddr[1:0]`` not zero), an access that the core side receives while it is in reset or in its
 init sweep, and a refused table write. Writes to read-only registers are ignored without an error. ``apb_pslverr`` is low outside
 the cycle in which ``apb_pready`` completes an access.
@@ -254,13 +258,17 @@ engine keeps running with them.
      - ``STATUS``
      - RO
      - 0x0
-     - bit 0 init sweep, bit 1 swap active, bit 2 epoch sweep, bit 3 idle (paused, no selection or swap in progress, and every migration request and write beat
-       of the last swap has left the ports)
+     - bit 0 init sweep, which is never read as 1 because every access during the sweep ends with
+       ``apb_pslverr``; bit 1 swap active; bit 2 epoch sweep; bit 3 idle (paused, no selection or swap in
+       progress, and every migration request and write beat of the last swap has left the ports), which
+       rises one core cycle after swap active falls
    * - 0x00C
      - ``EPOCH_LEN``
      - RW
      - 64
-     - bits 15:0 epoch length in units of 1,024 core cycles, 0 turns epochs off
+     - bits 15:0 epoch length in units of 1,024 core cycles, 0 turns epochs off. A new value applies to
+       the epoch in progress: one that has already run that long ends at the next 1,024-cycle boundary,
+       and 0 restarts the count
    * - 0x010
      - ``HOT_THRESH``
      - RW
@@ -285,7 +293,9 @@ engine keeps running with them.
      - ``REFUSE_COUNT``
      - RO
      - 0
-     - candidates set aside because their set had no room
+     - candidates set aside at selection step 4 (not enough gain, or no fast-tier candidate) and at
+       step 6 (no room in the row); a candidate that already sits in a fast frame, or whose pair is not
+       mutual, is set aside without being counted
    * - 0x024
      - ``SMP_DROP``
      - RO
@@ -302,7 +312,7 @@ engine keeps running with them.
      - 0
      - bits 15:0 the longest swap, in the units of ``SWAP_CYCLES``, committed since the last read that
        the core side took without an error or since the core reset (see Where requests meet); bits
-       31:16 read 0. Added by ECO in release 1.2
+       31:16 read 0
    * - 0x030
      - ``TBL_ADDR``
      - RW
@@ -317,8 +327,9 @@ engine keeps running with them.
      - ``TBL_CMD``
      - RW
      - 0
-     - write bit 0 to read the entry into ``TBL_DATA``, bit 1 to write ``TBL_DATA`` to the entry; reads
-       give bit 0 busy and bit 1 last write refused
+     - write bit 0 to read the entry into ``TBL_DATA``, bit 1 to write ``TBL_DATA`` to the entry, and
+       with both bits set the write is carried out; reads give bit 0 busy and bit 1 last table write
+       refused, until the next table write that is carried out
    * - 0x040 + 4N
      - ``LOST_N``
      - RO
@@ -367,7 +378,8 @@ Where requests meet
        after them to the new one. They never pass in the same cycle because they need the same port.
    * - Host write to a dirty line during the final pass
      - Held at the redirect stage until that line's drain writes have passed. The engine recopies that
-       line next, so the host sees back-pressure for about one recopy.
+       line next, so the host sees back-pressure for about one recopy, or the drain of the batch in
+       progress and one recopy when the line is read during a drain.
    * - Two commits to one set
      - Cannot happen. One swap is active at a time and the engine reads the row at swap start.
    * - Samples from two ports
@@ -382,9 +394,13 @@ Where requests meet
      - Cold reset. The table is cleared, every unit is back in its home frame, a swap in progress is
        abandoned, every port's FIFOs are flushed, and the channel side of each port settles what its
        controller still owes (read beats are discarded, write beats are completed with zero data) before
-       it accepts new work, so nothing from before the reset reaches a new swap.
+       it accepts new work, so nothing from before the reset reaches a new swap. A request that a port
+       presents when the flush starts stays presented until the controller takes it; a write's beats
+       are then zero data and a read's beats are discarded.
    * - Channel reset alone
-     - That sub-channel's contents are lost. The port discards its FIFOs, ``LOST_N`` counts the demand
+     - That sub-channel's contents are lost. ``rst_chN_n`` resets the channel side of port N and
+       controller N, which drops the requests and read data that it holds. The port discards its
+       FIFOs, ``LOST_N`` counts the demand
        requests discarded, the engine keeps its map, and a swap in progress waits for the port and then
        goes on. Copy reads lost to the reset count as returned, so the lines of the reset sub-channel are
        drained with stale staging data.
@@ -499,7 +515,9 @@ registers and outputs come from registers on both sides.
      - chain ends, ``scan_out`` low until stitched
 
 After ``core_ready`` rises the top holds 8 request credits, ``FIFO_DEPTH`` write-data credits and
-the port holds one landing credit. A credit pulse returns one entry. While ``core_ready`` is low the
+the port holds one landing credit. A credit pulse returns one entry. A migration write request is sent
+only while the top holds two write-data credits for its beats, which it takes with the request. While
+``core_ready`` is low the
 top counts no credits and the port returns none. A request or beat that the top sent against its last
 credits can meet the first cycles of a flush, and the port then drops it. ``core_req_valid`` never
 depends on ``core_ready``, so no path runs from the port through the top and back. The port
@@ -544,11 +562,11 @@ A beat is therefore presented between 0.941 + 2 x 1.25 = 3.44 ns and 0.941 + 3 x
 entry, and is taken at most 0.941 + 4 x 1.25 = 5.94 ns after it. The bound is 4.75 ``clk_ch`` cycles: the
 beat is taken at the latest at the fifth rising ``clk_ch`` edge after the edge that wrote it. It assumes
 ``ch_wd_ready`` held high, the periods of `Clocks and resets`_ and any phase between the two clocks.
+Requests cross the request FIFO in the same steps.
 
 A beat that has to wait is presented at the first edge at which the port may present it, with the output
-register empty or its beat taken at that edge and the beat's write request accepted at least two edges
-earlier, because the port counts owed beats from registered copies of ``ch_req_valid`` and
-``ch_req_ready``. Beats that a flush meets are not bound, since their filler may follow at any time.
+register empty or its beat taken at that edge and the beat's write request accepted at an earlier
+edge. Beats that a flush meets are not bound, since their filler may follow at any time.
 
 The entry is not visible at the top's pins, and the controller's acceptance of the write request does
 not fix it. The engine queues up to four drain pairs and holds the staging reads of an early drain until
@@ -556,7 +574,8 @@ the fill ends, so in ``+test=copy`` beat 0 of a write entered its port 3 to 14 `
 the write request did, as a probe module outside the testbench counted it. What the top does fix is the order
 of a drain pair's beats (Honolulu-TME plan, section Copy). They enter the pair's two ports, N and N ^ 4,
 on four consecutive ``clk_core`` edges: beat 0 of the write whose migration tag has bit 4 set, beat 0 of
-the other write, then the two beat 1s. The controller model counts from these slots. With V the rising
+the other write, then the two beat 1s in the same order. The controller model counts from these slots.
+With V the rising
 edge that presented a beat and k its slot (0 to 3), the latest entry of slot 0 that all four beats allow
 is
 

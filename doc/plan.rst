@@ -167,7 +167,10 @@ Per cycle the redirect stage sends at most one demand request and one migration 
 different ports, one per tier), each to its port's transport register. Demand goes first at every
 shared resource except the commit write, with one bound: a migration pair that has waited 64 cycles
 for a port takes that port's next credit, and the demand for that port waits a cycle. Without the
-bound, demand that saturates one port would stop every swap, because every swap needs every port.
+bound, demand that saturates one port would stop every swap, because every swap needs every port. With
+it, a swap takes about 35,000 core cycles while demand saturates one of its ports. One port carries
+about 0.6 requests a core cycle when all demand goes to it, limited by its 8 request credits over the
+round trip through the crossing.
 
 Each port's request FIFO holds 8 entries. The transport stage counts one credit per free entry, returned
 by the port as a pulse. Migration needs three credits and demand one, so two entries stay for demand.
@@ -281,9 +284,10 @@ During the final pass a demand write to a line that is still dirty is held at th
 that line's drain has passed. The redirect stage names the held line to the engine, which reads it next
 into slot 7, either at once into the batch being gathered, which it then closes, or during a drain for
 the next batch. The held line is drained first in its batch, and a batch that already holds it is
-closed. The host therefore waits about one recopy, that is the read latency and a few cycles. No write
-can make a line dirty again in the final pass, and every batch clears at least one line, so the final
-pass always ends.
+closed. The host therefore waits about one recopy, or the drain of the batch in progress and one
+recopy when the line is read during a drain. No write can make a line dirty again in the final pass,
+and every batch clears at least one line, so the final pass always ends, after at most one batch (about
+one read latency and its drain) per dirty line.
 
 Commit
 ~~~~~~
@@ -309,6 +313,19 @@ reloaded credit never meets a full register. The engine waits for the port, and 
 The map stays consistent. The reset sub-channel loses its contents, as it would without a swap, and the
 swap also loses the lines whose copy read on N had not returned, even where they now live on the other
 tier's port.
+
+The longest swap
+~~~~~~~~~~~~~~~~
+
+``SWAP_MAX`` (Honolulu-TME interface, Registers) sits in the core side of the register block with one
+more flop:
+
+* ``commit_parity`` holds ``SWAP_COUNT``'s lowest bit of the cycle before. That bit steps at the edge at
+  which ``SWAP_CYCLES`` takes a swap's time, so a change of it marks the commit one cycle later with the
+  time already in ``SWAP_CYCLES``. The register block therefore needs no new port.
+* ``swap_max[15:0]`` takes ``SWAP_CYCLES`` at a marked commit where that is longer. A read that the core
+  side takes without an error returns the register and leaves in it only the swap marked at that edge,
+  so no swap's time is lost to a read. Only the core reset clears it.
 
 Hotness tracker
 ---------------
@@ -739,38 +756,3 @@ and the Honolulu-TME integration notes (Clocks) give it to whoever rebuilds the 
 With the promise, the port's registered ``core_*`` inputs no longer all need hold buffers, and a port
 must still have a buffer at each input: the port now buffers every input at its pin, where it used to
 leave registered inputs to the flop beside the pin.
-
-Changes by ECO
---------------
-
-SWAP_MAX (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 adds the read-only register ``SWAP_MAX`` at 0x02C (Honolulu-TME interface, Registers), by
-an ECO on the routed top of release 1.1. The frozen RTL, model, testbench and scripts stay as they are,
-so the make still rebuilds release 1.1's database, and the change is a set of patches in ``eco/`` that
-the make applies to a copy in the build folder. The port is not touched.
-
-The register sits in the core side of the register block with one more flop:
-
-* ``commit_parity`` holds ``SWAP_COUNT``'s lowest bit of the cycle before. That bit steps at the edge at
-  which ``SWAP_CYCLES`` takes a swap's time, so a change of it marks the commit one cycle later with the
-  time already in ``SWAP_CYCLES``. The register block needs no new port, and no other unit changes.
-* ``swap_max[15:0]`` takes ``SWAP_CYCLES`` at a marked commit where that is longer. A read that the core
-  side takes without an error returns the register and leaves in it only the swap marked at that edge,
-  so no swap's time is lost to a read. Only the core reset clears it.
-* The read decode maps 0x02C, so a read or write there no longer gives ``apb_pslverr``.
-
-The ECO changes 17 registers of the frozen netlist and adds 17. The equivalence checker compares the
-frozen top's netlist, register by register, with the patched one whose new registers are held at their
-reset value, and lists ``response_error`` as the one register that differs there. The cones of the 16
-low ``response_data`` bits read the new register. Synthesis of the patched RTL restructures logic all
-over the top, so the changed registers take their whole fan-in cones from the new netlist down to
-registers, ports and block pins that the routed database already has, 308 gates. The old cones, 235
-gates that nothing reads after the change, are removed. The new registers are scan flops on the
-``clk_core`` leaves of their neighbours, stitched into the chain of the nearest old register of the
-register block.
-
-The ECO's own goals were set from the patch's synthesized cones before its release run: 325 cells (308
-gates and 17 registers) with a quarter more for the repair buffers of the new nets, so at most 406 cells
-added, and no start cell moved.
