@@ -295,7 +295,8 @@ engine keeps running with them.
      - 0
      - candidates set aside at selection step 4 (not enough gain, or no fast-tier candidate) and at
        step 6 (no room in the row); a candidate that already sits in a fast frame, or whose pair is not
-       mutual, is set aside without being counted
+       mutual, is set aside without being counted. It rises by at most 3 plus one every 256 core
+       cycles, because selections that end without a swap are rationed (Honolulu-TME plan, Selection)
    * - 0x024
      - ``SMP_DROP``
      - RO

@@ -159,6 +159,32 @@ therefore all start from registers near the banks, and an access is granted at t
 cycles after its request rises. A requester holds its request until the grant. An access whose
 request an APB reset withdraws is dropped, unless it is granted in the same cycle.
 
+The host loses one request for each front stall and for each back stall that reaches the front. At
+full load these are the sources, per 1,000 core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Requests lost
+     - Bound
+   * - selections that end without a swap
+     - 4.1 at most
+     - three, then one per 256 cycles (Selection)
+   * - selection read and commit write of a swap
+     - 0.5 at most
+     - two per swap, and a swap lasts at least 4,352 cycles
+   * - back stalls for request credits
+     - about 4
+     - measured with random slow-tier lines on ports 4 to 7 and the engine paused
+   * - APB table accesses
+     - one per access
+     - at the firmware's pace, none in normal operation
+
+Selection alone therefore leaves the host at least 995 requests per 1,000 cycles. Credit back stalls
+depend on the traffic, and with swaps back to back and all demand on the slow tier they reach about
+10 per 1,000 on their own.
+
 Each group of banks also has its own registers for the write data and the init sweep. A write loads
 its data into all three when it is chosen, and the write-data registers hold zero during the init
 sweep.
@@ -212,9 +238,25 @@ tracker offers a candidate A, the hottest unit seen in the slow tier whose exact
    pair is colder than A, and otherwise sets A aside.
 7. Otherwise it swaps A and B.
 
-A unit set aside stays out of selection until the next epoch (the tracker keeps the last eight) and
-``REFUSE_COUNT`` counts it. Only mutual pairs ever enter the table, so a unit swapped twice is always
-taken home with its partner before anything else moves, and no two units can come to share a frame.
+A unit set aside stays out of selection until the next epoch (the tracker keeps the last eight).
+``REFUSE_COUNT`` counts the units set aside at steps 4 and 6, and not one that already sits in a fast
+frame or whose pair is not mutual. Only mutual pairs ever enter the table, so a unit swapped twice is
+always taken home with its partner before anything else moves, and no two units can come to share a
+frame.
+
+Every selection reads A's row through the table port, which costs the host one request (Request
+pipeline). A swap covers its read with at least 4,352 cycles of copy, but a selection that ends without
+a swap covers nothing, and with more than eight hot units that cannot be swapped the units set aside
+leave the tracker's list as fast as new ones enter it and are offered again at once. The engine
+therefore keeps a budget of three selections that may end without a swap:
+
+* a selection that sets A aside for any reason, or that is abandoned for ``CTRL.pause`` or an epoch
+  sweep, spends one;
+* the budget gains one every 256 core cycles up to three, and is full after the core reset;
+* no selection starts while the budget is empty.
+
+While the budget lasts, a candidate is taken at once. Once set-asides have used it up, a candidate that
+could be swapped waits for the next refill, at most 256 cycles, which is under 6% of a swap.
 
 Copy
 ~~~~
