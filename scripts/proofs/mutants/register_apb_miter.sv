@@ -7,6 +7,7 @@
 // known value: each copy starts from its own. Proved by k-induction of depth 4.
 module register_apb_miter (
   input  logic        pclk,
+  input  logic        pclk_reset_n,
   input  logic        reset_n,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -30,16 +31,20 @@ module register_apb_miter (
   logic [3:0]  access_strobe [2];
   logic        waiting [2];
   logic        start [2];
+  logic        pready_register [2];
+  logic        pslverr_register [2];
 
 `define APB_PORTS(copy) \
-    .pclk (pclk), .reset_n (reset_n), .apb_psel (apb_psel), .apb_penable (apb_penable), \
+    .pclk (pclk), .pclk_reset_n (pclk_reset_n), .reset_n (reset_n), .apb_psel (apb_psel), \
+    .apb_penable (apb_penable), \
     .apb_pwrite (apb_pwrite), .apb_paddr (apb_paddr), .apb_pwdata (apb_pwdata), .apb_pstrb (apb_pstrb), \
     .apb_prdata (apb_prdata[copy]), .apb_pready (apb_pready[copy]), .apb_pslverr (apb_pslverr[copy]), \
     .request_toggle (request_toggle[copy]), .access_write (access_write[copy]), \
     .access_address (access_address[copy]), .access_data (access_data[copy]), \
     .access_strobe (access_strobe[copy]), .acknowledge_sync (acknowledge_sync), \
     .response_data (response_data), .response_error (response_error), \
-    .probe_waiting (waiting[copy]), .probe_start (start[copy])
+    .probe_waiting (waiting[copy]), .probe_start (start[copy]), \
+    .probe_pready_register (pready_register[copy]), .probe_pslverr_register (pslverr_register[copy])
 
   register_apb_original u_original (`APB_PORTS(0));
   register_apb_mutant u_mutant (`APB_PORTS(1));
@@ -80,6 +85,8 @@ module register_apb_miter (
               && access_data[0] == access_data[1]
               && access_strobe[0] == access_strobe[1]
               && waiting[0] == waiting[1]
+              && pready_register[0] == pready_register[1]
+              && pslverr_register[0] == pslverr_register[1]
               && (window || access_write[0] == access_write[1]);
 
   always_comb begin
