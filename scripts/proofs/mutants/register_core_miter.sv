@@ -11,6 +11,7 @@
 module register_core_miter (
   input  logic             clk,
   input  logic             core_reset_n,
+  input  logic             core_reset_n_clocked,
   input  logic             apb_reset_n,
   input  logic             request_sync,
   input  logic [1:0]       access_write,  // [0] the original's, [1] the mutant's
@@ -48,6 +49,7 @@ module register_core_miter (
   logic [31:0] table_entry [2];
   logic        online [2];
   logic        access_valid [2];
+  logic        answered [2];
   logic        held_write [2];
   logic [11:0] held_address [2];
   logic [31:0] held_data [2];
@@ -64,7 +66,8 @@ module register_core_miter (
 `endif
 
 `define CORE_PORTS(copy) \
-    .clk (clk), .core_reset_n (core_reset_n), .apb_reset_n (apb_reset_n), .request_sync (request_sync), \
+    .clk (clk), .core_reset_n (core_reset_n), .core_reset_n_clocked (core_reset_n_clocked), \
+    .apb_reset_n (apb_reset_n), .request_sync (request_sync), \
     .access_write (access_write[copy]), .access_address (access_address), .access_data (access_data), \
     .access_strobe (access_strobe), .acknowledge_toggle (acknowledge_toggle[copy]), \
     .response_data (response_data[copy]), .response_error (response_error[copy]), \
@@ -78,6 +81,7 @@ module register_core_miter (
     .table_way (table_way[copy]), .table_entry (table_entry[copy]), .table_busy (table_busy), \
     .table_read_done (table_read_done), .table_read_entry (table_read_entry), \
     .probe_online (online[copy]), .probe_access_valid (access_valid[copy]), \
+    .probe_answered (answered[copy]), \
     .probe_held_write (held_write[copy]), .probe_held_address (held_address[copy]), \
     .probe_held_data (held_data[copy]), .probe_held_strobe (held_strobe[copy]), \
     .probe_tbl_addr (tbl_addr[copy]), .probe_tbl_data (tbl_data[copy]), .probe_tbl_refused (tbl_refused[copy]) \
@@ -98,7 +102,8 @@ module register_core_miter (
       assume (!core_reset_n);
       assume (!apb_reset_n);
     end
-    if (!access_valid[0] && request_sync != acknowledge_toggle[0] && apb_reset_n && core_reset_n) begin
+    if (!access_valid[0] && request_sync != acknowledge_toggle[0] && apb_reset_n
+        && core_reset_n_clocked) begin
       assume (access_write[0] == access_write[1]);
     end
   end
@@ -128,6 +133,7 @@ module register_core_miter (
 
   assign same = online[0] == online[1]
              && access_valid[0] == access_valid[1]
+             && answered[0] == answered[1]
              && tbl_addr[0] == tbl_addr[1]
              && tbl_data[0] == tbl_data[1]
              && tbl_refused[0] == tbl_refused[1]

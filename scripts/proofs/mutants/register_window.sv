@@ -1,10 +1,10 @@
 // THE APB REQUEST WINDOW OF THE REGISTER BLOCK
 // The original register_block (unit_pair.tcl) alone, in Yosys's multiclock mode: each step of the proof
-// is a tick of the global clock, at which any input may change. Asserted: at every edge of clk_core at
-// which the core side takes a new access (access_valid rises), the APB side has started an access since
-// its last reset. The access words that the core side holds for an access are then those that the APB
-// side loaded at that start, and access_write among them is the same in the mutant
-// (register_apb_miter.sv).
+// is a tick of the global clock, at which any input may change. Asserted: at every edge of clk_core after
+// the power-up reset at which the core side takes a new access (access_valid rises), the APB side has
+// started an access since its last reset. The access words that the core side holds for an access are
+// then those that the APB side loaded at that start, and access_write among them is the same in the
+// mutant (register_apb_miter.sv).
 //
 // Assumed of the two clocks and the resets, and of nothing else:
 // * clk_core toggles at every tick, so that a core period is two ticks;
@@ -12,6 +12,8 @@
 //   clk_core (the two clocks are asynchronous);
 // * both resets are low from the first tick until pclk has risen twice and clk_core three times after
 //   that, as at power-up; after that apb_presetn and core_reset_n are free, at any tick;
+// * the clocked copy of the core reset is core_reset_n through one flop on clk_core, as the top's
+//   reset synchronizer gives it;
 // No register starts with a known value, and the window starts open.
 module register_window #(
   parameter int PCLK_HALF = 2
@@ -47,12 +49,14 @@ module register_window #(
   logic acknowledge;       // the core side's acknowledge toggle
   logic request_sync;
   logic apb_reset_n_sync;
+  logic core_reset_n_clocked;  // the clocked copy of the core reset, from the top's synchronizer
 
   register_block_original u_original (
     .pclk (pclk), .apb_presetn (apb_presetn), .apb_psel (apb_psel), .apb_penable (apb_penable),
     .apb_pwrite (apb_pwrite), .apb_paddr (apb_paddr), .apb_pwdata (apb_pwdata), .apb_pstrb (apb_pstrb),
     .apb_prdata (), .apb_pready (), .apb_pslverr (),
-    .clk_core (clk_core), .core_reset_n (core_reset_n), .ctrl_pause (), .ctrl_sampling_disable (),
+    .clk_core (clk_core), .core_reset_n (core_reset_n), .core_reset_n_clocked (core_reset_n_clocked),
+    .ctrl_pause (), .ctrl_sampling_disable (),
     .epoch_len (), .hot_thresh (), .swap_min (), .min_gain (),
     .init_busy (init_busy), .swap_active (swap_active), .engine_idle (engine_idle),
     .sweep_active (sweep_active), .swap_count (swap_count), .refuse_count (refuse_count),
@@ -114,6 +118,10 @@ module register_window #(
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    core_reset_n_clocked <= core_reset_n;
+  end
+
   // WINDOW
   // Open from register_apb's reset to its next start, as access_write is in the mutant: the original
   // clears it in the reset and both load it at a start outside the reset.
@@ -128,7 +136,7 @@ module register_window #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (!access_valid && request_sync != acknowledge && apb_reset_n_sync && core_reset_n) begin
+    if (powered && !access_valid && request_sync != acknowledge && apb_reset_n_sync && core_reset_n_clocked) begin
       assert (!window);
     end
   end
