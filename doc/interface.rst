@@ -31,7 +31,9 @@ Clocks and resets
      - scan shift only
 
 Every reset is active low, asserts asynchronously and is released through a synchronizer in each
-domain that it resets. A reset must stay asserted for at least its minimum length.
+domain that it resets. A reset must stay asserted for at least its minimum length. A pin that offers or
+accepts a transfer is low from the moment the reset of its domain asserts, so none is high at a clock
+edge that comes one period or more after the assertion.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +76,8 @@ Host request (``clk_core``)
    * - ``host_req_ready``
      - out
      - 1
-     - request taken at this edge when valid is also high; driven from a register
+     - request taken at this edge when valid is also high; a register ANDed with a synchronized
+       ``rst_core_n``
    * - ``host_req_addr``
      - in
      - 40
@@ -95,6 +98,9 @@ Host request (``clk_core``)
 A request is accepted at a rising edge of ``clk_core`` where ``host_req_valid`` and
 ``host_req_ready`` are both high. ``host_req_ready`` is low while the core is in reset and during the
 init sweep that follows it (256 core cycles plus the synchronizer), and while the pipeline is stalled.
+It falls when ``rst_core_n`` asserts, through a reset synchronizer and one gate, so no request is
+accepted at a rising edge of ``clk_core`` that comes one period (0.941 ns) or more after ``rst_core_n``
+falls.
 Demand data never passes through the engine. The controller moves it against the tag.
 
 Channel N (``clk_chN``)
@@ -167,8 +173,10 @@ to 3 serve the DRAM tier and ports 4 to 7 the persistent-memory tier.
      - 8
      - tag of the migration read that the beat answers
 
-Every ``chN_*`` output comes from a register and every input goes into a register, so the controller
-may use 500 ps of each 1.25 ns cycle on each side. All three streams use valid and ready, one transfer
+Every ``chN_*`` input goes into a register. Every ``chN_*`` output comes from a register, and
+``chN_req_valid``, ``chN_wd_valid`` and ``chN_rd_ready`` pass one AND gate after it whose other input
+is the port's synchronized channel reset, so they are low from the moment ``rst_chN_n`` asserts. The
+controller may use 500 ps of each 1.25 ns cycle on each side. All three streams use valid and ready, one transfer
 per ``clk_chN`` cycle. The rules for the controller:
 
 * Requests to one address are carried out in the order in which they were accepted on ``chN_req``.
@@ -201,6 +209,21 @@ an unmapped or unaligned address
 (``apb_paddr[1:0]`` not zero), an access that the core side receives while it is in reset or in its
 init sweep, and a refused table write. Writes to read-only registers are ignored without an error. ``apb_pslverr`` is low outside
 the cycle in which ``apb_pready`` completes an access.
+
+``apb_pready`` and ``apb_pslverr`` are registers ANDed with the synchronized ``apb_presetn``. Both fall
+when ``apb_presetn`` asserts and are low at every rising edge of ``pclk`` that comes one period or more
+after it, so an access in flight is abandoned and never completes.
+
+The core side answers an access at one ``clk_core`` edge, with the registers as they stood before that
+edge. During a core reset the outcome depends on that edge:
+
+* an access answered at an edge before ``rst_core_n`` falls completes normally, also when
+  ``apb_pready`` rises while the core is in reset. A read returns its value, and a write completes as
+  done and is then undone by the reset, as every earlier write is;
+* an access answered at the first ``clk_core`` edge after ``rst_core_n`` falls completes either
+  normally or with ``apb_pslverr``, depending on when the reset passes its synchronizer;
+* every other access that reaches the core side before the reset ends, one that waits for a running
+  table command included, completes with ``apb_pslverr`` and ``apb_prdata`` zero and has no effect.
 
 Test
 ~~~~
@@ -397,14 +420,17 @@ Where requests meet
        controller still owes (read beats are discarded, write beats are completed with zero data) before
        it accepts new work, so nothing from before the reset reaches a new swap. A request that a port
        presents when the flush starts stays presented until the controller takes it; a write's beats
-       are then zero data and a read's beats are discarded.
+       are then zero data and a read's beats are discarded. From the first ``clk_core`` edge after
+       ``rst_core_n`` asserts, no port offers ``core_ready``, a credit, a read beat or a sample.
    * - Channel reset alone
      - That sub-channel's contents are lost. ``rst_chN_n`` resets the channel side of port N and
        controller N, which drops the requests and read data that it holds. The port discards its
        FIFOs, ``LOST_N`` counts the demand
        requests discarded, the engine keeps its map, and a swap in progress waits for the port and then
        goes on. Copy reads lost to the reset count as returned, so the lines of the reset sub-channel are
-       drained with stale staging data.
+       drained with stale staging data. From the first ``clk_chN`` edge after ``rst_chN_n`` asserts,
+       port N presents no request or beat and takes no read beat, and a demand request that the
+       controller had not taken by then is counted in ``LOST_N``.
    * - APB reset alone
      - The writable registers return to their reset values, the read-only registers keep theirs, and the
        engine runs on. An access in flight is abandoned.
@@ -421,14 +447,14 @@ Where requests meet
      - The read is abandoned, as every access in flight is. If the core side took the read before the
        APB reset reached it, the register was cleared by the read and the value that the read carried
        is lost; if not, the register keeps its value and every swap in it. Which of the two happens
-       for a reset asserted in the pclk cycle after the read's setup phase depends on the reset's
-       synchronizer and is not visible at the pins. The register is not reset, and it takes the swaps
-       that commit during and after the APB reset.
+       for a reset asserted in the ``pclk`` cycle before the read's setup phase is sampled depends on the
+       reset's synchronizers and is not visible at the pins. The register is not reset, and it takes the
+       swaps that commit during and after the APB reset.
    * - Core reset alone and ``SWAP_MAX``
-     - The register is cleared to 0. A read that the core side receives while it is in reset or in its
-       init sweep completes with ``apb_pslverr``, and the first read after the sweep returns only swaps
-       committed after the reset. A read that the core side took before the reset completes normally,
-       also while the core is in reset, with the value from before the reset.
+     - The register is cleared to 0. A read completes as the APB section gives for accesses during a
+       core reset: one answered before ``rst_core_n`` falls returns the value from before the reset, also
+       while the core is in reset, and one answered later, until the init sweep ends, completes with
+       ``apb_pslverr``. The first read after the sweep returns only swaps committed after the reset.
    * - Access in the first cycle after a reset ends
      - Not accepted until the block behind the pin has left reset: ``host_req_ready`` rises after the init
        sweep, ``chN_req_valid`` and ``chN_rd_ready`` rise after the port's flush handshake, and APB
@@ -440,7 +466,11 @@ Channel port pins
 
 The partition ``channel_port`` has the ``ch_*`` pins of the channel table above (without the number),
 ``clk_ch`` and ``rst_ch_n``, and toward the top these ``core_*`` pins on ``clk_core``. Inputs go into
-registers and outputs come from registers on both sides.
+registers and outputs come from registers on both sides. The pins that offer or accept a transfer
+(``ch_req_valid``, ``ch_wd_valid``, ``ch_rd_ready``, ``core_req_credit``, ``core_wd_credit``,
+``core_rd_valid``, ``core_ready`` and ``core_smp_valid``) pass one AND gate after their register, with
+the synchronized reset of their own domain, so each is low from the moment ``rst_ch_n`` or
+``rst_core_n`` asserts.
 
 .. list-table::
    :header-rows: 1

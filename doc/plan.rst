@@ -425,6 +425,31 @@ and every other flop uses a synchronous reset, because no ASAP7 scan flop has an
 reset that reaches a running domain from another one is carried as a level through a plain two-flop
 synchronizer, so that it enters the running domain on a clock edge.
 
+A synchronized reset falls between clock edges and reaches the flops of its domain at different times,
+so two of them can take it one edge apart. Two rules keep that from showing at the pins or across a
+crossing:
+
+* A pin that offers or accepts a transfer is its register ANDed with a synchronized reset of its
+  domain, so it is low from the assertion and not from the next edge. ``host_req_ready`` has a
+  synchronizer of its own that loads only that gate, which keeps the pin within the 425 ps host budget.
+  The port's FIFOs release an entry only on a transfer at the gated pins, so a request that the reset
+  withheld from the controller is counted as lost.
+* The flops of a handshake that another domain watches take their reset from one register that
+  samples the synchronized reset, so that all of them take it at the same edge. In the register block
+  this is a clocked copy in the synchronizer (``reset_sync`` with ``CLOCKED_COPY`` set), which resets the
+  acknowledge toggle, the access flag and the response on the core side and every flop of the APB side.
+  The core side takes the APB reset level from the APB side's copy, so it is in the APB reset before
+  the request toggle that the reset clears can reach it. In each port side the flush handshake's
+  ``in_reset`` register resets the acknowledge, the synchronizer clears, the flushed term that stops the
+  Gray pointers, the output registers, the owed-beat counts and the lost count. Only the flush request
+  takes the synchronized reset directly, so the far side starts its flush at the first edge; it is a
+  single level, and the far side acts on it alone.
+
+The rest of the core domain can take the core reset one edge before the register block's copy samples
+it, so an access that the core side answers at that edge may have read registers that were already
+reset. The core side then answers it again with an error at the next edge. The APB side reads an answer
+two ``pclk`` edges after the toggle at the earliest, so it only sees the error.
+
 Each port FIFO resets as a unit, with a four-phase handshake between its two sides. A side that is reset
 raises a request and keeps it until it has left reset and seen the far side acknowledge it. A side stays
 flushed while it is in reset, while its own request is up, while it sees the far side's request, and
