@@ -43,11 +43,16 @@ foreach bterm [$block getBTerms] {
   }
 
   # OUTPUTS
-  # An output driven by a buffer or an inverter, or by a cell that serves the pin alone, needs no buffer.
-  # Where a register also feeds logic from the pin's net, as at a chain's end, the buffer takes the pin's
-  # net over and the logic keeps the old one.
-  if { $driver == "NULL" || [llength $loads] == 0
-       || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]] } {
+  # An output driven by a buffer or an inverter, or by a register that serves the pin alone, needs no
+  # buffer. A gate that serves the pin alone, such as a reset gate, gets one. Where a register also feeds
+  # logic from the pin's net, as at a chain's end, the buffer takes the pin's net over and the logic keeps
+  # the old one.
+  if { $driver == "NULL" } {
+    continue
+  }
+  set driver_master [[$driver getInst] getMaster]
+  if { [regexp {^(BUF|INV|HB)} [$driver_master getName]]
+       || ([llength $loads] == 0 && [$driver_master isSequential]) } {
     continue
   }
   set name [$bterm getName]
