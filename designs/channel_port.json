@@ -101,7 +101,8 @@
       "+test=reset_core",
       "+test=reset_channel",
       "+test=reset_sweep",
-      "+test=apb"
+      "+test=apb",
+      "+test=reset_assert"
     ]
   },
   "spec": "doc/plan.rst",
