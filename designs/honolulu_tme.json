@@ -181,7 +181,8 @@
       "+test=reset_channel",
       "+test=reset_sweep",
       "+test=apb",
-      "+test=swap_max"
+      "+test=swap_max",
+      "+test=refuse_storm"
     ]
   },
   "spec": "doc/plan.rst",
