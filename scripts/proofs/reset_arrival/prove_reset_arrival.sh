@@ -58,9 +58,18 @@ if ! TMPDIR=/tmp yosys -q -l "$step/write.log" -p "
 fi
 
 # PROOF
+# RESET_ARRIVAL_DEPTH gives a bounded check of that many ticks in place of the proof.
+if [ -n "$RESET_ARRIVAL_DEPTH" ]; then
+  options="mode bmc\ndepth $RESET_ARRIVAL_DEPTH"
+  engine="smtbmc yices"
+  what="$what, $RESET_ARRIVAL_DEPTH ticks"
+else
+  options="mode prove"
+  engine="abc pdr"
+fi
 {
-  printf '[options]\nmode prove\nmulticlock on\n\n'
-  printf '[engines]\nabc pdr\n\n'
+  printf "[options]\n$options\nmulticlock on\n\n"
+  printf '[engines]\n%s\n\n' "$engine"
   printf '[script]\nread_verilog step.v\nread_slang --top reset_sync reset_sync.sv\n'
   printf 'read_verilog -formal -sv reset_arrival.sv\nprep -top reset_arrival\n\n'
   printf '[files]\n%s\n%s\n%s\n%s\n' "$step/step.v" "$step/arrival.svh" "$root/rtl/lib/reset_sync.sv" "$here/reset_arrival.sv"
