@@ -72,7 +72,7 @@ bench-4state:
 # can't aim, so a proof on the units stands as their test: it must pass on the RTL and fail on the patch
 # (scripts/proofs/protocol). CASE=NAME runs one of them.
 PROTOCOL_CASES := landing_bad:reset_channel idle_bad:reset_core early_beats_bad:reset_core flag_bypass_bad:copy \
-	table_write_bad:home
+	table_write_bad:home pin_reset_bad:reset_assert
 PROTOCOL_PROOF_CASES := staging_reuse_bad:prove-case-m2 landing_bad:prove-case-m3 flag_bypass_bad:prove-case-m6 \
 	offer_mark_bad:prove-case-m7
 CASE ?= $(sort $(foreach case,$(PROTOCOL_CASES) $(PROTOCOL_PROOF_CASES),$(firstword $(subst :, ,$(case)))))
@@ -176,7 +176,8 @@ endif
 SIGNOFF_STEPS := own-checks own-checks-bad check-floorplan-channel_port check-floorplan-honolulu_tme check-floorplan-bad \
 	scan-sim-port scan-sim-top scan-sim-bad scan-sim-top-bad scan-length-bad prove-shift-cuts \
 	prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad prove-func-cuts prove-func-cuts-top prove-func-cuts-bad \
-	prove-mutants prove-mutants-bad bench-cases-bad
+	prove-mutants prove-mutants-bad bench-cases-bad bench-port-pins bench-port-pins-bad prove-reset-one-edge \
+	prove-reset-one-edge-bad prove-reset-arrival-bounded prove-reset-arrival-bad
 
 define run_signoff_steps
 for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory FLOW_STAGES= $$step || failed="$$failed $$step"; done
@@ -290,10 +291,41 @@ prove-func-cuts-bad: $(BUILD)/channel_port/results/6_final.def
 include scripts/proofs/mutants/mutants.mk
 include scripts/proofs/protocol/protocol_m2_m7.mk
 include scripts/proofs/protocol/protocol_m3_m6.mk
+include scripts/proofs/reset_arrival/reset_arrival.mk
+include tests/reset_pins/reset_pins.mk
+
+# RESET AT ONE EDGE
+# Every handshake flop of the register block must take each reset at one edge (scripts/proofs/reset_one_edge.tcl).
+# The bad case lets the core side's handshake take the synchronized core reset directly, and must fail.
+RESET_EDGE_OUT := $(BUILD)/proofs/reset_one_edge
+
+# $(1) folder holding rtl/, $(2) output folder
+define prove_reset_one_edge
+mkdir -p $(2) && RTL_ROOT=$(1) OUT=$(2) yosys -q -l $(2)/yosys.log -c scripts/proofs/reset_one_edge.tcl > $(2)/run.log 2>&1; \
+	status=$$?; tail -n 3 $(2)/run.log; exit $$status
+endef
+
+.PHONY: prove-reset-one-edge prove-reset-one-edge-bad prove-reset-arrival-bad
+prove-reset-one-edge:
+	$(call prove_reset_one_edge,.,$(RESET_EDGE_OUT)/rtl)
+	grep -q "^RESET EDGE PROOF PASSED" $(RESET_EDGE_OUT)/rtl/run.log
+
+prove-reset-one-edge-bad:
+	rm -rf $(RESET_EDGE_OUT)/bad && mkdir -p $(RESET_EDGE_OUT)/bad && cp -r rtl $(RESET_EDGE_OUT)/bad/
+	patch -s -d $(RESET_EDGE_OUT)/bad -p1 < tests/cases/reset_edge_bad/register_block.patch
+	! ( $(call prove_reset_one_edge,$(RESET_EDGE_OUT)/bad,$(RESET_EDGE_OUT)/bad-run) )
+	grep -q "u_core.acknowledge_toggle" $(RESET_EDGE_OUT)/bad-run/run.log
+
+# The bounded reset arrival check must find the counterexample on the same bad case.
+prove-reset-arrival-bad:
+	@mkdir -p $(RESET_ARRIVAL_OUT)
+	RESET_ARRIVAL_DEPTH=60 $(RESET_ARRIVAL_PROOF) tests/cases/reset_edge_bad/register_block.patch \
+		$(RESET_ARRIVAL_OUT)/bad $(RESET_ARRIVAL_SECONDS); test $$? -eq 1
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: bench coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
 	prove-shift-cuts-bad prove-func-cuts prove-func-cuts-bad scan-sim-port scan-sim-bad scan-length-bad \
-	prove-mutants prove-mutants-bad bench-cases-bad
+	prove-mutants prove-mutants-bad bench-cases-bad bench-port-pins bench-port-pins-bad prove-reset-one-edge \
+	prove-reset-one-edge-bad prove-reset-arrival-bounded prove-reset-arrival-bad

@@ -6,7 +6,8 @@ Each row is a fault that they showed with a concrete case, the fix that the plan
 now carries, and the test or run that covers it. Later faults are added at the end. Rows E1 to E5 come
 from the review of the ``SWAP_MAX`` change of release 1.2, by a reader who had no part in it and read
 the requirements, the interface note and the patch, and who worked the cases through in simulation of
-the patched register block. The review found no fault in the register's logic itself.
+the patched register block. The review found no fault in the register's logic itself. Rows F1 to F3
+are faults of the release 1.2 RTL against the requirements and the interface, mended in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,7 @@ the patched register block. The review found no fault in the register's logic it
      - medium
      - The testbench change is a patch beside the RTL's, written from the interface note: the ``apb``
        run drops 0x02C from its unmapped addresses, and a ``swap_max`` run tests the register.
-     - bench runs ``apb`` and ``swap_max`` on the patched copy
+     - bench runs ``apb`` and ``swap_max``
    * - E2
      - A swap of 900 cycles commits one cycle before the core side takes a ``SWAP_MAX`` read, after one
        of 400. The read returns 400, and the 900 comes only with the next read, which the note's row
@@ -225,3 +226,35 @@ the patched register block. The review found no fault in the register's logic it
      - low
      - The field text counts only reads that complete without ``apb_pslverr``.
      - bench run ``swap_max``, reads at 0x02D to 0x02F and during the init sweep
+   * - F1
+     - ``rst_core_n`` falls 300 ps after a ``clk_core`` edge while ``host_req_valid`` and
+       ``host_req_ready`` are high. ``host_req_ready`` comes from a register with a synchronous reset,
+       so it is still high at the next edge and a request is accepted and then lost with the reset. The
+       port's ``ch_req_valid``, ``ch_wd_valid``, ``ch_rd_ready``, ``core_ready`` and credits, and
+       ``apb_pready``, behave the same way under their resets.
+     - high
+     - Every pin that offers or accepts a transfer is its register ANDed with the synchronized reset of
+       its domain, so it is low from the assertion on. The port's FIFOs release an entry only on a
+       transfer at the gated pins.
+     - bench run ``reset_assert`` (every reset at four points of its cycle), ``make bench-port-pins`` for
+       the ports' core-side pins, with the bad cases ``pin_reset_bad`` and ``bench-port-pins-bad``
+   * - F2
+     - An APB read has reached the core side, and the synchronized core reset meets the setup time of
+       ``acknowledge_toggle`` at an edge but reaches the response flops after it. The toggle takes the
+       reset branch, the response keeps the previous access's value, and the read completes with stale
+       data and no ``apb_pslverr``; a waiting write is reported as done without being carried out.
+     - high
+     - The handshake flops of each side of the register block take their reset from one clocked copy of
+       the synchronized reset, and each port side's flops from its flush handshake's ``in_reset``
+       register. An access answered at the copy's sampling edge is answered again with an error.
+     - ``make prove-reset-one-edge`` and ``make prove-reset-arrival-bounded`` (a free arrival order at
+       every flop that reads the reset), each failing on ``reset_edge_bad``
+   * - F3
+     - ``MIN_GAIN`` 127 and 16 hot slow units at full host load. Every candidate is set aside, units
+       that fall off the tracker's list of eight are offered again at once, and each selection's table
+       read costs the host a request: 983 accepted per 1,000 cycles against 990.
+     - medium
+     - A budget of three selections that may end without a swap, refilled one every 256 cycles; no
+       selection starts while it is empty.
+     - bench run ``refuse_storm`` (the case, paused, three variants, and a swap that starts after a
+       burst of set-asides)

@@ -57,13 +57,8 @@ module register_core_miter (
   logic [13:0] tbl_addr [2];
   logic [31:0] tbl_data [2];
   logic        tbl_refused [2];
-`ifdef SWAP_MAX
   logic [15:0] swap_max [2];
   logic        commit_parity [2];
-`define SWAP_MAX_PROBES(copy) , .probe_swap_max (swap_max[copy]), .probe_commit_parity (commit_parity[copy])
-`else
-`define SWAP_MAX_PROBES(copy)
-`endif
 
 `define CORE_PORTS(copy) \
     .clk (clk), .core_reset_n (core_reset_n), .core_reset_n_clocked (core_reset_n_clocked), \
@@ -84,8 +79,8 @@ module register_core_miter (
     .probe_answered (answered[copy]), \
     .probe_held_write (held_write[copy]), .probe_held_address (held_address[copy]), \
     .probe_held_data (held_data[copy]), .probe_held_strobe (held_strobe[copy]), \
-    .probe_tbl_addr (tbl_addr[copy]), .probe_tbl_data (tbl_data[copy]), .probe_tbl_refused (tbl_refused[copy]) \
-    `SWAP_MAX_PROBES(copy)
+    .probe_tbl_addr (tbl_addr[copy]), .probe_tbl_data (tbl_data[copy]), .probe_tbl_refused (tbl_refused[copy]), \
+    .probe_swap_max (swap_max[copy]), .probe_commit_parity (commit_parity[copy])
 
   register_core_original u_original (`CORE_PORTS(0));
   register_core_mutant u_mutant (`CORE_PORTS(1));
@@ -139,10 +134,7 @@ module register_core_miter (
              && tbl_refused[0] == tbl_refused[1]
              && (!access_valid[0] || (held_write[0] == held_write[1] && held_address[0] == held_address[1]
                                       && held_data[0] == held_data[1] && held_strobe[0] == held_strobe[1]))
-`ifdef SWAP_MAX
-             && swap_max[0] == swap_max[1] && commit_parity[0] == commit_parity[1]
-`endif
-             ;
+             && swap_max[0] == swap_max[1] && commit_parity[0] == commit_parity[1];
 
   always_comb begin
     if (started) begin
