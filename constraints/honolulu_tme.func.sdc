@@ -87,9 +87,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports {rst_core_n rst_ch*_n apb_presetn}] ;# asynchronous assertion, released by synchronizers
 
 # CROSSINGS BETWEEN PCLK AND CLK_CORE
-# The register block passes each access by a toggle through a two-flop synchronizer, with address, data
-# and response held from the toggle until the acknowledge, and the APB reset level through a plain
-# synchronizer. Each path is held to one core period; hold is meaningless across the clocks.
+# The register block passes each access by a toggle through a two-flop synchronizer, with address and
+# data held from the toggle until the acknowledge, the response from one core cycle after the toggle
+# (an answer may turn into an error then), and the APB reset level through a plain synchronizer. Each path is held to one core period; hold is meaningless across the clocks.
 set apb_launched [get_cells {u_registers.u_apb.request_toggle* u_registers.u_apb.access_*
     u_registers.u_pclk_reset.reset_n_sync*}]
 set_max_delay 941 -ignore_clock_latency -from $apb_launched -to [get_clocks clk_core]

@@ -123,7 +123,7 @@ reason = "the APB reset level enters the core domain through a plain two-flop sy
 scheme = "qualified"
 from = ["u_registers.u_apb.access_*", "u_registers.u_core.response_*"]
 modes = ["func"]
-reason = "address, data and response are held from the toggle until the acknowledge"
+reason = "address and data are held from the toggle until the acknowledge, and the response from one core cycle after the toggle, two pclk edges before the APB side reads it"
 
 
 # POWER
