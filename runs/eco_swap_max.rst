@@ -9,6 +9,10 @@ free sites and every touched net is routed again on any layer. The port is not t
 below are from the release run of commit 7dd7fc6 (``make signoff`` in a fresh clone, runs
 eco-top-1 and signoff-top-eco-1), which gave the same edits as the trials before it.
 
+Release 1.3 builds the top from the RTL again, with ``SWAP_MAX`` in ``rtl/``, so the ECO stage, its
+patches and its configuration are no longer in the tree. The files named below are those of commit
+7dd7fc6.
+
 Changed registers
 -----------------
 

@@ -58,6 +58,12 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_[string map {[ _ ] {}} $name]"]
   set pin_net [odb::dbNet_create $block "port_net_[string map {[ _ ] {}} $name]"]
+
+  # A net named after its port is the port in the written netlist, so the driver's net gets a name of
+  # its own, or the buffer would drive its own input there.
+  if { [$net getName] == $name } {
+    $net rename "port_driver_[string map {[ _ ] {}} $name]"
+  }
   $bterm disconnect
   $bterm connect $pin_net
   [$buffer findITerm A] connect $net
