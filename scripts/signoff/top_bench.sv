@@ -255,6 +255,7 @@ module top_bench;
 
   int unknown_samples = 0;
   int unknown_at_start = 0;
+  int scan_unknown_at_start = 0;
   int core_cycle = 0;
   bit checking = 1'b0;
 
@@ -264,13 +265,20 @@ module top_bench;
 
   assign released = {rst_ch_n, rst_ch_n, rst_ch_n, rst_core_n, apb_presetn, apb_presetn, 1'b0};
 
-  // Flops start unknown in four states, so the outputs that registers drive are unknown before the
-  // first edge; none would be if the run started from zeros.
+  // Flops start unknown in four states, so outputs that registers drive alone are unknown before the
+  // first edge; none would be if the run started from zeros. A control output is gated by its
+  // synchronized reset, which can make it known at once, so the scan outputs count too: in the netlists
+  // they come straight from the chains' last flops.
   initial begin
     #0.1;
     for (int i = 1; i < CONTROLS; i++) begin
       if ($isunknown(controls[i])) begin
         unknown_at_start++;
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      if ($isunknown(scan_out[i])) begin
+        scan_unknown_at_start++;
       end
     end
   end
@@ -410,9 +418,10 @@ module top_bench;
       for (int i = CONTROLS - 1; i > 0; i--) begin
         $display("  control output %s", control_names[i]);
       end
-      $display("%s %0d of %0d control outputs unknown before the first clock edge (four-state start)",
-               unknown_at_start > 0 ? "ok  " : "MISS", unknown_at_start, CONTROLS - 1);
-      if (unknown_samples == 0 && unknown_at_start > 0) begin
+      $display("%s %0d of %0d control outputs and %0d of 32 scan outputs unknown before the first clock edge (four-state start)",
+               unknown_at_start + scan_unknown_at_start > 0 ? "ok  " : "MISS", unknown_at_start, CONTROLS - 1,
+               scan_unknown_at_start);
+      if (unknown_samples == 0 && unknown_at_start + scan_unknown_at_start > 0) begin
         $display("ok   no control output unknown after reset");
         $display("BENCH PASS");
       end else begin
