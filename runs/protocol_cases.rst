@@ -525,3 +525,15 @@ not use the bench and were not run again. To see that the trial still catches wh
 for, we gave a copy of the RTL a sampler that ignores the flush. ``reset_channel`` then failed at
 seeds 1 to 6 with ``flushed requests: register 020 reads 00000001, expected 00000000``. The mutant
 runs of both levels and coverage were not run again.
+
+Row F1 (release 1.3)
+--------------------
+
+Row F1 of the review (a transfer pin still high at the first edge after its reset asserts) has a bench
+case of its own: ``pin_reset_bad`` takes the reset gate off ``ch_req_valid`` in the port, and
+``+test=reset_assert`` must fail on it. In the release run of b832d9f it failed with ``BENCH ERROR
+8433.800 ns: ch0_req_valid high at clk_ch0 edge 1 after rst_ch0_n fell at 8432.600 ns (50 ps after a
+clk_ch0 edge)``, and ``make bench-cases-bad`` printed ``PROTOCOL CASES CAUGHT: early_beats_bad
+flag_bypass_bad idle_bad landing_bad offer_mark_bad pin_reset_bad staging_reuse_bad table_write_bad``.
+The ports' core-side pins, which the sign-off bench may not reach, have ``make bench-port-pins`` and its
+bad case ``core_pin_reset_bad`` (an ungated ``core_ready``), which failed on ``u_port[0].core_ready``.

@@ -66,3 +66,8 @@ route-top-13,2026-12-26,7dd7fc6,honolulu_tme,GDS,,,,,,,,fresh clone built by mak
 eco-top-1,2026-12-26,7dd7fc6,honolulu_tme_eco,ECO,,,,,0,9109.0,68557,SWAP_MAX by ECO on route-top-13; 17 registers changed and 17 added; 308 cone gates; 383 cells added and 235 removed; 0 moved or resized; 758 nets routed again with 0 router violations; worst setup before repair -217.6 ps into response_data[10] (estimated wires)
 signoff-port-9,2026-12-26,7dd7fc6,channel_port,signoff,25.7,0.0,7.5,,0,2499.3,11389,SIGNOFF PASS; --record; 8 threads; make signoff in a fresh clone; release 1.2; as signoff-port-8
 signoff-top-eco-1,2026-12-26,7dd7fc6,honolulu_tme_eco,signoff,55.9,0.0,12.0,,0,9109.0,68557,SIGNOFF PASS (30 passed); --record; 8 threads; make signoff in a fresh clone (115 minutes in all; every own step passed); release 1.2; power 194.58 mW at SS; frozen: 383 added; 235 removed; 0 resized; 0 moved; 1031 nets rerouted; flat setup +36.8 ps and hold +7.5 ps; earliest core_* 32.9 ps at FF
+route-port-8,2026-12-27,37d944c,channel_port,GDS,,,,,,,,first release build of release 1.3 in a fresh clone; stopped: sign-off's structure and equiv failed on core_ready; core_req_credit and core_wd_credit; whose output buffer drove its own input under the port's name in the written netlist
+route-port-9,2026-12-27,b832d9f,channel_port,GDS,,,,,,,11414,fresh clone built by make signoff for release 1.3; from the RTL; 660 port buffers
+route-top-14,2026-12-27,b832d9f,honolulu_tme,GDS,,,,,,,69715,fresh clone built by make signoff for release 1.3; from the RTL with SWAP_MAX; the reset gates and the selection budget
+signoff-port-10,2026-12-27,b832d9f,channel_port,signoff,24.1,0.0,6.7,,0,2501.4,11414,SIGNOFF PASS (27 passed); --record; 8 threads; make signoff in a fresh clone (107 minutes in all); release 1.3; power 2.345 mW at SS; hold buffers 586 (48.2 um2); mutants 29 of 30 and 20 of 20 (survivor 11)
+signoff-top-12,2026-12-27,b832d9f,honolulu_tme,signoff,32.5,0.0,10.8,,0,9252.1,69715,SIGNOFF PASS (29 passed); --record; 8 threads; make signoff in a fresh clone; release 1.3; power 195.34 mW at SS; hold buffers 4052 (248.2 um2); flat setup +19.5 ps and hold +6.7 ps; earliest core_* 33.4 ps at FF; mutants 29 of 30 and 18 of 20 (survivors 1; 98; 107); own step own-four-state-netlist failed its start check (fixed in a802ae6)
