@@ -5,36 +5,29 @@ Honolulu-TME integration notes
 left to the CXL controller, eight hardened ``channel_port`` blocks inside it and 24 SRAMs. The pins,
 registers and ordering rules are in the Honolulu-TME interface, and the floorplan, clocking and sizes
 in the Honolulu-TME plan. These notes give what the chip needs to place, route, balance and test the
-block. Every figure comes from the release run of release 1.1, ``make signoff`` in a fresh clone of
-commit 6bf3656 (runs signoff-port-8 and signoff-top-11), unless it names another run.
+block. Every figure comes from the release run of release 1.3, ``make signoff`` in a fresh clone of
+commit b832d9f (runs signoff-port-10 and signoff-top-12), and from ``make clock-insertion`` on its build, unless it names another run.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 adds the read-only register ``SWAP_MAX`` at 0x02C (Honolulu-TME interface, Registers): the
-longest swap since the last read, cleared by the read. Software that polls ``SWAP_CYCLES`` to size its
-migration budget can read ``SWAP_MAX`` instead and miss no slow swap between polls. An APB reset does
-not clear it, but a read that an APB reset abandons after the core side took it has cleared it, so
-firmware treats an APB reset as a read of ``SWAP_MAX``. A write or read at 0x02C no longer gives
-``apb_pslverr``; nothing else in the register map changes.
+Release 1.3 builds both levels again from the RTL, so the layout, the netlists and the timing views
+are new. The outline and the pin script (``flow/scripts/top_pins.tcl``, which places the pins by query)
+are those of release 1.1. For the chip:
 
-The register came by ECO on the routed top of release 1.1 (``runs/eco_swap_max.rst``), so of the
-top's views:
-
-* the LEF is that of release 1.1, which ``make views`` checks before it copies anything;
-* the GDS, the netlist and the three SPEF files change inside the register block, where 383 cells were
-  added and 235 removed, and in the chain that the 17 new scan flops join (``scan_chains.txt``);
-* the timing views are written again from the ECO'd database. Against release 1.1's, the functional
-  pins' arcs move by 1.4 ps at most, but ``rst_core_n``'s by 4.3 ps at SS. Three scan outputs come
-  later in shift: ``scan_out[21]`` by 21.5 ps at SS (8.3 ps at FF), ``scan_out[30]`` by 11.4 ps and
-  ``scan_out[14]`` by 6.0 ps. Chain 21 ends on ``u_transport.lost_count[103]``, whose output the new
-  read logic also loads; the other two were not traced. Shift gives these pins 30% of the 10 ns scan
-  period;
-* the constraints and the port's views do not change.
-
-The figures below come from release 1.1's run unless they name release 1.2. The ECO added no clock
-buffer and no pin, so the insertion and pin tables stand; the 17 flops hang on four existing
-``clk_core`` leaves.
+* the register map is that of release 1.2, with ``SWAP_MAX`` at 0x02C (Honolulu-TME interface,
+  Registers). Software that polls ``SWAP_CYCLES`` to size its migration budget can read ``SWAP_MAX``
+  instead and miss no slow swap between polls. An APB reset does not clear it, but a read that an APB
+  reset abandons after the core side took it has cleared it, so firmware treats an APB reset as a read
+  of ``SWAP_MAX``;
+* ``host_req_ready``, ``apb_pready`` and ``apb_pslverr`` are each a register ANDed with a synchronized
+  reset, and so are ``chN_req_valid``, ``chN_wd_valid`` and ``chN_rd_ready`` inside their port. Each is
+  low from the assertion of its reset. The timing views therefore hold arcs from ``rst_core_n``,
+  ``apb_presetn`` and ``rst_chN_n`` to these outputs, which the block's constraints bound with the
+  reset's ``set_max_delay`` (941 ps, 10 ns and 1,250 ps from the pin);
+* after a burst of candidates set aside, a candidate that can be swapped may start up to 256 core
+  cycles late, and ``REFUSE_COUNT`` rises by at most 3 plus one every 256 core cycles (Honolulu-TME
+  plan, Selection).
 
 Views
 -----
@@ -87,14 +80,17 @@ has a rectangular outline.
 Pins
 ----
 
-The pins by interface, from that LEF, with the L as the outline. Spans run along the edge, x on the
+The pins by interface, from the LEF of release 1.1, with the L as the outline. Release 1.3 places its
+pins with the same script, and the table was not written again from its LEF. Spans run along the edge, x on the
 south and north edges and y on the west and east edges. The host pins, ``clk_core`` and ``rst_core_n``
 stop 0.1 um short of the notch's edges, because the top's router keeps the notch as an obstruction
 and a pin that ended on it would break the end-of-line spacing. The chip's wire to each of them must
 reach 0.1 um inside the outline.
 
 .. The table below is the output of make pin-table (scripts/pin_table.py) on the hand-off LEF that make
-   views wrote in the release run of commit 6bf3656.
+   views wrote in the release run of commit 6bf3656. It was not written again for release 1.3, whose
+   pin script and top ports are those of that release; that the pins stand where they stood was not
+   checked.
 
 .. Generated by scripts/pin_table.py from build/views/honolulu_tme/honolulu_tme.lef (MACRO honolulu_tme).
 
@@ -304,94 +300,95 @@ Figures are in ps.
      - FF earliest, mean, latest
    * - ``clk_core``, every flop
      - func
-     - 32,612
-     - 484.7, 519.8, 548.4
-     - 320.8, 347.8, 365.6
+     - 32,651
+     - 451.3, 490.9, 524.2
+     - 288.5, 327.3, 354.9
    * - ``clk_core``, the top's flops
      - func
-     - 10,964
-     - 484.7, 504.4, 548.4
-     - 320.8, 337.2, 363.0
+     - 10,995
+     - 451.3, 480.8, 524.2
+     - 288.5, 320.2, 354.9
    * - ``clk_core``, the ports' flops
      - func
-     - 21,648
-     - 514.9, 527.6, 539.1
-     - 337.2, 353.2, 365.6
+     - 21,656
+     - 475.2, 496.0, 515.1
+     - 310.2, 330.9, 354.0
    * - ``clk_core``, SRAM clock pins
      - func
      - 24
-     - 520.3, 532.9, 548.0
-     - 345.5, 358.3, 368.9
+     - 483.1, 502.8, 532.4
+     - 304.7, 329.2, 361.5
    * - ``pclk``
      - func
-     - 89
-     - 206.6, 209.9, 211.3
-     - 132.0, 135.5, 136.8
+     - 90
+     - 203.4, 204.5, 205.4
+     - 131.0, 133.1, 134.3
    * - ``clk_ch0``
      - func
-     - 2,279
-     - 224.8, 229.4, 233.3
-     - 137.3, 141.9, 145.9
+     - 2,280
+     - 228.5, 233.7, 239.3
+     - 139.3, 146.0, 150.3
    * - ``clk_ch1``
      - func
-     - 2,279
-     - 228.4, 233.1, 237.0
-     - 138.1, 142.7, 146.7
+     - 2,280
+     - 231.5, 236.7, 242.2
+     - 139.3, 146.0, 150.3
    * - ``clk_ch2``
      - func
-     - 2,279
-     - 229.6, 234.3, 238.2
-     - 139.0, 143.6, 147.6
+     - 2,280
+     - 230.9, 236.1, 241.6
+     - 138.8, 145.4, 149.8
    * - ``clk_ch3``
      - func
-     - 2,279
-     - 228.0, 232.7, 236.6
-     - 137.9, 142.5, 146.5
+     - 2,280
+     - 231.1, 236.3, 241.9
+     - 138.6, 145.2, 149.5
    * - ``clk_ch4``
      - func
-     - 2,279
-     - 187.8, 192.5, 196.3
-     - 114.4, 119.0, 123.0
+     - 2,280
+     - 189.9, 195.1, 200.7
+     - 114.7, 121.3, 125.6
    * - ``clk_ch5``
      - func
-     - 2,279
-     - 188.1, 192.7, 196.6
-     - 114.6, 119.2, 123.1
+     - 2,280
+     - 190.4, 195.6, 201.2
+     - 114.9, 121.5, 125.8
    * - ``clk_ch6``
      - func
-     - 2,279
-     - 188.0, 192.6, 196.5
-     - 114.5, 119.1, 123.1
+     - 2,280
+     - 190.2, 195.4, 201.0
+     - 114.8, 121.4, 125.8
    * - ``clk_ch7``
      - func
-     - 2,279
-     - 187.9, 192.6, 196.5
-     - 114.5, 119.1, 123.1
+     - 2,280
+     - 190.3, 195.5, 201.0
+     - 114.8, 121.4, 125.8
    * - ``scan_clk``, every flop
      - shift
-     - 50,933
-     - 389.8, 452.5, 480.9
-     - 224.4, 290.4, 312.4
+     - 50,981
+     - 358.0, 424.3, 457.6
+     - 218.1, 271.1, 302.5
    * - ``scan_clk``, the top's flops
      - shift
-     - 11,053
-     - 389.8, 409.4, 453.5
-     - 224.4, 265.2, 291.3
+     - 11,085
+     - 358.0, 387.7, 430.9
+     - 218.1, 249.8, 284.4
    * - ``scan_clk``, the ports' flops
      - shift
-     - 39,880
-     - 442.9, 464.4, 480.9
-     - 277.7, 297.4, 312.4
+     - 39,896
+     - 407.4, 434.5, 457.6
+     - 251.0, 277.0, 302.5
    * - ``scan_clk``, SRAM clock pins
      - shift
      - 24
-     - 425.3, 437.9, 453.0
-     - 273.8, 286.6, 297.2
+     - 389.8, 409.5, 439.1
+     - 234.3, 258.8, 291.0
 
 The ``clk_core`` and ``clk_chN`` figures agree with the own clock-tree check of the same run. Each
-session warns that the parasitics of 8 nets are summed from several entries. These are the top's tree
-leaves that drive one port's ``clk_core`` and ``scan_clk`` pins, whose wire lies partly in each level's
-SPEF. The chip balances its trees to the mean, because every budget of the block counts from the mean
+session warns that the parasitics of 8 nets of the port's SPEF, the clock-tree leaves
+``clknet_leaf_0__017302_`` to ``clknet_leaf_7__017302_``, are summed from several entries. In release
+1.1 these were the top's leaves that drive a port's clock pins, whose wire lies partly in each level's
+SPEF; which wires they join in this layout was not traced. The chip balances its trees to the mean, because every budget of the block counts from the mean
 arrival at the block's registers of that clock:
 
 .. list-table::
@@ -450,7 +447,12 @@ The views of release 1.1, written from the rebuilt port, give 793.5 ps at SS, 54
 timer's own least period of the port's ``clk_core`` registers is 783.5 ps, so the new figure follows
 the port's register paths and not the period. The estimate of 964.339 ps went with the rebuild, in which every input gained a
 buffer at its pin and most hold buffers went; which of the old layout's paths it came from is still
-not known. Whatever the view states, the chip may rely on the port's sign-off: every path of the port
+not known.
+
+The views of release 1.3 give 940.996 ps at SS again, 728.2 ps typical and 523.7 ps at FF, so at SS the
+writer's own estimate lies above the period once more, and the top's minimum-period item passes by
+4 fs. Which of the new port's paths the estimate comes from was not traced. Whatever the view states,
+the chip may rely on the port's sign-off: every path of the port
 meets the 941 ps period at SS and FF with the derates and the uncertainty in, and the crossings meet
 their own bounds.
 
@@ -511,8 +513,8 @@ resets released during shift. The shift simulation of the release run, which has
 every functional clock low and every reset asserted, and passed on all 32 chains.
 
 There are 32 chains from ``scan_in[K]`` to ``scan_out[K]``. Each threads one of the four chains of a
-port and 345 or 346 of the top's flops, and holds 1,590 to 1,592 flops (port chains 1,245 or 1,246).
-The chains hold 50,897 scan flops in all. A DLLx1 lockup latch stands at every crossing between trees,
+port and 346 or 347 of the top's flops, and holds 1,591 to 1,593 flops (port chains 1,245 or 1,246).
+The chains hold 50,943 scan flops in all. A DLLx1 lockup latch stands at every crossing between trees,
 40 at the top and 8 in each port, so a chain holds 3 or 5. The latches do not invert. The ASAP7 scan
 flop has an inverted output only, so a chain inverts a bit once for every flop on it. A bit set up at
 ``scan_in[K]`` before a rising edge appears at ``scan_out[K]`` after as many edges as the chain holds
@@ -534,20 +536,20 @@ power is left out).
      - Power at SS (mW)
      - Run
    * - one ``channel_port``
-     - 2.326
-     - signoff-port-8
+     - 2.345
+     - signoff-port-10
    * - the eight ports, each at its own run's figure
-     - 18.61
-     - signoff-top-11
+     - 18.76
+     - signoff-top-12
    * - the top's standard cells
-     - 21.90
-     - signoff-top-11
+     - 22.55
+     - signoff-top-12
    * - the 24 SRAMs
-     - 154.04
-     - signoff-top-11
+     - 154.03
+     - signoff-top-12
    * - whole block
-     - 194.55
-     - signoff-top-11
+     - 195.34
+     - signoff-top-12
 
 The SRAM figure is the report's macro power less the ports. It is the sum of the 72.03 mW that the
 fakerams' Liberty gives, a typical view only, and 82.0 mW, which equals the specification's per-macro
@@ -555,8 +557,8 @@ figures (3 mW for a 256x128, 5 mW for a 256x256, 2 mW for a 256x64) that sign-of
 instance. The SRAM power therefore counts both, is an estimate, and so are the block's total and the IR
 drop.
 
-The worst static IR drop is 1.21% at the top, on VSS (limit 2%), and 0.22% in the port, on VSS (limit
-1%), 1.43% in all against the 3% of each rail. The plan shares out the budget between the levels
+The worst static IR drop is 1.38% at the top, on VDD (limit 2%), and 0.21% in the port, on VDD (limit
+1%), 1.59% in all against the 3% of each rail. The plan shares out the budget between the levels
 (Honolulu-TME plan, Floorplan and power).
 
 Estimates and open items
@@ -568,12 +570,13 @@ These figures rest on the fakeram views, which have a typical corner only, and a
 * the SRAM power, and with it the block's power;
 * the IR drop, which takes that power.
 
-Open at release 1.1:
+Open at release 1.3:
 
 * the insertion figures leave out OCV;
-* the block's worst hold slack at FF is 12.0 ps at sign-off and 7.5 ps in the flat session, inside a
+* the block's worst hold slack at FF is 10.8 ps at sign-off and 6.7 ps in the flat session, inside a
   port's scan chain; the host inputs keep a minimum delay of 0 against the mean ``clk_core`` arrival;
-* the ports' ``core_*`` promise holds with 2.8 ps to spare at the earliest copy at FF (32.8 ps against
+* the worst flat setup slack is +19.5 ps at SS, on ``host_req_valid`` into the front end's skid register;
+* the ports' ``core_*`` promise holds with 3.4 ps to spare at the earliest copy at FF (33.4 ps against
   30 ps), kept by the views' hold floor and the top's repair, not by a margin of the layout;
 * the items that the README lists as not done or not checked, among them the drc deck run on 388 of the
   top's 1,936 windows, the shift simulation without cell delays, the top's optimistic setup view of the
