@@ -259,18 +259,20 @@ What it assumes:
 * ``apb_presetn`` and ``core_reset_n`` are low from power-up until ``pclk`` has risen twice and
   ``clk_core`` three times after that. After that both are free: ``apb_presetn`` may be low for a single
   tick, where the reasoning took at least 40 ns.
-* A tick is half a ``clk_core`` period, and ``pclk`` holds each level for at least 3 ticks, or longer, at
-  any phase to ``clk_core``: a ``pclk`` period of at least three ``clk_core`` periods (2.8 ns against
-  0.941 ns; ``pclk`` is 10 ns). The APB and status inputs may change at any tick.
+* A tick is half a ``clk_core`` period, and ``pclk`` holds each level for at least 2 ticks, or longer, at
+  any phase to ``clk_core``: a ``pclk`` period of at least two ``clk_core`` periods (1.9 ns against
+  0.941 ns; ``pclk`` is 10 ns). The APB and status inputs may change at any tick. Up to release 1.2 the
+  bound was three periods; since release 1.3 the APB side takes its reset from a clocked copy of its
+  synchronizer, one ``pclk`` edge later, which closes the window sooner.
 * A synchronizer's flip-flop takes the value that its input has at the edge (no metastability, as in
   any model of these proofs).
 
-With ``pclk`` allowed to hold a level for 2 ticks, a period of two ``clk_core`` periods, part 2 fails with
+With ``pclk`` allowed to hold a level for 1 tick, a period of one ``clk_core`` period, part 2 fails with
 a counterexample: the APB side starts an access, a one-tick ``apb_presetn`` pulse resets it a ``pclk``
 period later, and the core side takes the request after the reset has cleared the access words, before
 its own view of the APB reset has fallen. Whether the mutant then shows at an output was not settled:
-bounded searches (``abc bmc3``) of both blocks side by side with ``pclk`` at 1 and 2 ticks a level found no
-difference within 39 and 52 ticks, in 25 minutes each.
+bounded searches (``abc bmc3``) of both blocks of release 1.2 side by side with ``pclk`` at 1 and 2 ticks a
+level found no difference within 39 and 52 ticks, in 25 minutes each.
 
 ``make prove-mutants-bad`` runs these parts on cases that must fail, besides those of survivor 106:
 
@@ -278,7 +280,46 @@ difference within 39 and 52 ticks, in 25 minutes each.
   part 1 fails in 1 s with a counterexample, a read started after the reset that leaves
   ``access_write`` at 0 in the original and 1 in the mutant while the window is closed. Parts 2 and 3 pass,
   as part 2 runs on the original and part 3 on the core side, which the change leaves as it is.
-* Part 2 with ``pclk`` at 2 ticks a level (``register_window_fast.conf``) fails in about 2 s with the
+* Part 2 with ``pclk`` at 1 tick a level (``register_window_fast.conf``) fails in about 2 s with the
   counterexample above.
 
 Each make target takes about 20 seconds in all.
+
+Survivors of release 1.3
+------------------------
+
+The release run of b832d9f drew the mutants anew, since the new RTL adds expressions, and left these:
+
+.. code-block:: text
+
+   top  survivor 1 (all): rtl/port/flush_handshake.sv:61: bit 0 of a constant inverted in
+     'if (in_reset) begin', in the logic of u_port[2].u_core_handshake.acknowledge
+   top  survivor 98 (control): rtl/port/flush_handshake.sv:23: '!reset_n' stuck at 0, in the logic of
+     u_port[4].u_core_handshake.in_reset
+   top  survivor 107 (control): rtl/top/tracker_sequencer.sv:66: u_tracker.u_sequencer.maintenance_row[1]
+     stuck at 1 in 'end else if (fire) begin'
+   port survivor 11 (all): rtl/port/core_side.sv:160: u_core_side.write_slot[3] stuck at 1 in
+     'request_write && write_slot[slot]', in the logic of u_core_side.demand_flags
+
+* 107 is survivor 106 of the earlier draws, the same change on the same line, and ``make prove-mutants``
+  proves it by the same patch (`Proof of survivor 106`_). Survivor 28 of the earlier draws is not drawn
+  as a survivor any more.
+* 98 keeps port 4's core side out of its ``in_reset`` register, so its lost count and the other flops
+  reset from that register keep their values over a core reset, while the flush still runs from the
+  request. ``+test=reset_channel`` now reads every ``LOST_N`` after the core reset that follows its
+  channel resets, after checking that each port lost a request to them, and requires 0 (6a04bff). On a
+  copy of the RTL with the mutant applied by hand to that instance, the run failed with ``LOST_4 reads 1
+  after the init sweep, not 0``, and a sign-off mutants run of the top on that commit listed 98 as caught
+  by ``test=reset_channel``.
+* 1 holds port 2's core-side acknowledge at 1 instead of 0 while the core side is in reset. The channel
+  side reads it only when both resets overlap and the channel reset is released first, and then leaves
+  its flush sooner: in a unit simulation of the port with release gaps of 3.3 ns or more,
+  ``ch_rd_ready`` rose 10.8 to 12.8 ns after ``rst_core_n`` rose, against 15.4 to 17.5 ns on the RTL. No
+  transfer, credit or register changes. The interface gives no bound on that time, so no test was
+  written, and the mutant is not equivalent, so no proof was either. It stays a survivor.
+* 11 lets slot 3 of the port's demand flags take the type of every request written, not only of the one
+  in slot 3, which can change the count of demand requests that a flush adds to ``core_lost``. It was not
+  analysed further and has no test.
+
+The release bars ran on 893353b, which holds the new check, and left survivors 1 and 107 at the top (29
+of 30 caught, 19 of 20 in control logic) and 11 in the port (29 of 30, 20 of 20).

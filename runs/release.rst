@@ -1,6 +1,158 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 builds both levels from the RTL again. Its figures come from one run of
+``make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of b832d9f with an empty build
+folder, and from the steps and release bars that followed on that build. What changed is in the run
+records Reset assertion at the transfer pins and in the handshakes, and Selection budget.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+     - Result
+   * - synthesis, both levels to GDS and the port's views
+     - 8
+     - 7 minutes (the port's GDS after 1.5, the top's after 7)
+     - port 11,414 cells, top 69,715
+   * - ``signoff run`` on ``channel_port``, ``--record``
+     - 8
+     - 20 minutes
+     - ``SIGNOFF PASS channel_port: 27 passed``
+   * - ``signoff run`` on ``honolulu_tme``, ``--record``
+     - 8
+     - 64 minutes (its drc check ended at 3,845 s)
+     - ``SIGNOFF PASS honolulu_tme: 29 passed``
+   * - own checks, floorplan and scan checks, scan simulations, cut proofs, mutant proofs, protocol
+       cases, port-pin bench and reset proofs, each with its bad case
+     - 4
+     - 17 minutes
+     - every step passed but ``own-checks``, whose four-state run on the routed netlists failed its start
+       check
+   * - whole ``make signoff``
+     - 8
+     - 107 minutes (6,441 s)
+     - ``FAILED: own-checks``
+
+The four-state run failed on its own start check: it requires some control output to be unknown before
+the first clock edge, to show that the run starts from unknown flops, and the control outputs are now
+gated by their synchronized resets, which the netlist's reset flops clear at once. The bench counts the
+scan outputs too since a802ae6, and ``make own-checks`` and the two four-state bad cases passed on the
+same build at that commit: the RTL run found 3 of 27 control outputs and no scan output unknown before
+the first edge, the netlist run none of the control outputs and 32 of 32 scan outputs. The steps that
+``own-checks`` holds after the four-state run, latency and clock-pin slew, had not run in the make and
+ran then (worst latency 6 core cycles over 152 single requests).
+
+While the release bars ran, ``make views`` was started on the same build from a second clone whose
+files were newer than the build, so make took synthesis to be out of date. It synthesized the port and
+ran its flow and its views again, and the top's flow up to global routing, before it was stopped in the
+top's detailed routing. The port's DEF, netlist, LEF and timing views and the top's synthesis came out
+with the hashes that the sign-off runs had recorded; the top's routed database, DEF and GDS were not
+touched. The port's GDS was merged again, with a new hash, and the port's release bar, which was running
+then, judged that file. The hand-off views and the pin table were not written for this release.
+
+A first release build, on 37d944c, was stopped after the port's sign-off failed structure and
+equivalence: a port output that a gate drives alone got a buffer whose input net kept the port's name,
+so the written netlist joined the buffer's input and output. b832d9f renames that net. A port run of
+the trial before it had failed only electrical, on the same three outputs without a buffer.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` then ran on 893353b on the same build, the port's with 4
+threads (32 minutes) beside the top's with 8 (68 minutes, 4,059 s to its drc check), each with its own
+``--out``, while the last own steps of the make were still going. 893353b holds the check for survivor
+98 in ``+test=reset_channel``, which the bars' bench, coverage, gate simulation and mutants ran. The
+lines that they printed, without their notes:
+
+.. code-block:: text
+
+   signoff 1.6d: channel_port (block, asap7); logs in /var/cache/rel13/build/signoff/release-channel_port
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 7 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  structure    7 of 7 items passed, 30 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  lvs          7 of 7 items passed, 66 s
+   PASS  grid         7 of 7 items passed, 86 s
+   PASS  crossings    8 of 8 items passed, 103 s
+   PASS  equiv        5 of 5 items passed, 119 s
+   PASS  parasitics   3 of 3 items passed, 498 s
+   PASS  electrical   13 of 13 items passed, 498 s
+   PASS  slack        36 of 36 items passed, 498 s
+   PASS  corners      11 of 11 items passed, 498 s
+   PASS  routing      6 of 6 items passed, 751 s
+   PASS  power        5 of 5 items passed, 999 s
+   PASS  bench        16 of 16 items passed, 1073 s
+   PASS  exceptions   3 of 3 items passed, 1131 s
+   PASS  constrained  19 of 19 items passed, 1131 s
+   PASS  clocks       13 of 13 items passed, 1131 s
+   PASS  sdc          22 of 22 items passed, 1132 s
+   PASS  coverage     3 of 3 items passed, 1132 s
+   PASS  ir           2 of 2 items passed, 1175 s
+   PASS  rtl          5 of 5 items passed, 1218 s
+   PASS  drc          3 of 3 items passed, 1713 s
+   PASS  gatesim      22 of 22 items passed, 1885 s
+   PASS  mutants      2 of 2 items passed, 1946 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_host_accept_per_kcycle=999 bench_swap_cycles=4447 synth_cells=9256 die_area_um2=4346 core_area_um2=4065.8 cell_area_um2=2501.4 wire_length_um=94108 power_mw=2.3449 period_ns=0.941 setup_slack_ns=0.024136 hold_slack_ns=0.006717 timed_endpoints=18087 exceptions=20 excepted_endpoints=5587 max_delays_ns=2.191
+   SIGNOFF PASS channel_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff 1.6d: honolulu_tme (block, asap7); logs in /var/cache/rel13/build/signoff/release-honolulu_tme
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  placement    4 of 4 items passed, 68 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  grid         7 of 7 items passed, 139 s
+   PASS  crossings    9 of 9 items passed, 162 s
+   PASS  equiv        6 of 6 items passed, 388 s
+   PASS  bench        25 of 25 items passed, 487 s
+   PASS  coverage     3 of 3 items passed, 510 s
+   PASS  rtl          6 of 6 items passed, 544 s
+   PASS  parasitics   3 of 3 items passed, 598 s
+   PASS  electrical   13 of 13 items passed, 598 s
+   PASS  slack        42 of 42 items passed, 604 s
+   PASS  corners      11 of 11 items passed, 607 s
+   PASS  macros       19 of 19 items passed, 659 s
+   PASS  lvs          7 of 7 items passed, 772 s
+   PASS  power        13 of 13 items passed, 1220 s
+   PASS  gatesim      24 of 24 items passed, 1686 s
+   PASS  ir           2 of 2 items passed, 1817 s
+   PASS  routing      6 of 6 items passed, 2014 s
+   PASS  exceptions   3 of 3 items passed, 3352 s
+   PASS  clocks       13 of 13 items passed, 3352 s
+   PASS  constrained  19 of 19 items passed, 3361 s
+   PASS  sdc          30 of 30 items passed, 3364 s
+   PASS  mutants      2 of 2 items passed, 3499 s
+   PASS  drc          3 of 3 items passed, 4059 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_host_accept_per_kcycle=999 bench_swap_cycles=4447 synth_cells=42917 die_area_um2=1.936e+05 core_area_um2=1.916e+05 cell_area_um2=9252.1 wire_length_um=1.5866e+06 power_mw=195.34 period_ns=0.941 setup_slack_ns=0.032488 hold_slack_ns=0.010802 timed_endpoints=58229 exceptions=25 excepted_endpoints=6213 max_delays_ns=12.191
+   SIGNOFF PASS honolulu_tme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Release 1.2
 -----------
 
