@@ -28,7 +28,7 @@ stands:
   could not pair the new registers.
 
 The stage that stands holds the 17 new registers at their reset value in a copy of the new netlist and
-lets the checker sweep every compare point against the frozen netlist (``tools/eqcheck_eco.yaml``). The
+lets the checker sweep every compare point against the frozen netlist (its job file was in ``tools/``). The
 sweep decided every point and found one that differs, ``response_error`` (0x02C is now mapped). The 16
 low ``response_data`` bits read the new register, which the script finds in their cones. So 17
 registers change and 17 are added. The first release build stopped here, because the script also read
