@@ -202,7 +202,8 @@ APB (``pclk``)
 An APB4 slave with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``, ``apb_pprot[2:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and
 ``apb_pslverr``. Every access inserts wait states while it crosses to ``clk_core`` and back, three at
-the periods of `Clocks and resets`_. Every access except a ``TBL_CMD`` read also waits while a table
+the periods of `Clocks and resets`_, and five or four for an access that starts in the first or second
+``pclk`` cycle after ``apb_presetn`` rises. Every access except a ``TBL_CMD`` read also waits while a table
 command runs. ``apb_pstrb`` is honoured per byte on writes and ``apb_pprot`` is ignored.
 ``apb_pslverr`` is set, with no effect on any register other than the refused bit of ``TBL_CMD``, for
 an unmapped or unaligned address
