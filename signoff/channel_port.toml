@@ -112,6 +112,8 @@ modes = ["shift"]
 reason = "functional inputs are cut in shift, where scan_en holds every scan flop on SI"
 
 # POWER
-# The specification sets its targets at SS, so power and IR drop are judged there too.
+# The specification sets its targets at SS, so power and IR drop are judged there too. The activity is
+# the workload run's mixed part; its slow-tier part after a core reset only measures host acceptance.
 [power]
 corner = "SS"
+to_ns = "workload_mixed_end_ns"

@@ -127,6 +127,8 @@ reason = "address and data are held from the toggle until the acknowledge, and t
 
 
 # POWER
-# The specification sets its targets at SS, so power and IR drop are judged there too.
+# The specification sets its targets at SS, so power and IR drop are judged there too. The activity is
+# the workload run's mixed part; its slow-tier part after a core reset only measures host acceptance.
 [power]
 corner = "SS"
+to_ns = "workload_mixed_end_ns"
