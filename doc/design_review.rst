@@ -8,6 +8,10 @@ from the review of the ``SWAP_MAX`` change of release 1.2, by a reader who had n
 the requirements, the interface note and the patch, and who worked the cases through in simulation of
 the patched register block. The review found no fault in the register's logic itself. Rows F1 to F3
 are faults of the release 1.2 RTL against the requirements and the interface, mended in release 1.3.
+Row F4 is a fault of the release 1.3 RTL, mended in release 1.4. Its change of the FIFO depths was
+reviewed by a reader who had no part in it, with the requirements, the plan and the RTL. That review
+found that 12 request entries alone took the port past its 58% utilization (row F5), and found no
+fault in the counter and pointer widths, the Gray code of 24 states or the credits across resets.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +262,19 @@ are faults of the release 1.2 RTL against the requirements and the interface, me
        selection starts while it is empty.
      - bench run ``refuse_storm`` (the case, paused, three variants, and a swap that starts after a
        burst of set-asides)
+   * - F4
+     - 64 hot units at home in the slow tier, the host offering one request a cycle (30% writes) to random
+       lines of those still in the slow tier, and swaps back to back. Each of ports 4 to 7 carries 0.25
+       demand and 0.11 copy requests a cycle, runs out of its 8 request credits about 12 times per 1,000
+       cycles, and each time the back stall holds the whole pipeline: 987 accepted per 1,000 cycles
+       against 990.
+     - high
+     - The request FIFO holds 12 entries, and the top 12 request credits a port, two more than the
+       channel's rate needs over the credit round trip of about 13 cycles.
+     - workload run, its slow-tier part (paused, then swaps back to back), failing on the release 1.3 RTL
+   * - F5
+     - The port with 12 request entries and data FIFOs of 6 places at 64.2% of its fixed core, against
+       the 58% of the requirements, and the die may not grow past 4,347 um2.
+     - high
+     - ``FIFO_DEPTH`` 5 gives back 520 registers. The swap without demand traffic keeps its 4,447 cycles.
+     - ``make own-port-floorplan`` and the floorplan check of CI; swap run

@@ -546,7 +546,7 @@ the synchronized reset of their own domain, so each is low from the moment ``rst
      - 4
      - chain ends, ``scan_out`` low until stitched
 
-After ``core_ready`` rises the top holds 8 request credits, ``FIFO_DEPTH`` write-data credits and
+After ``core_ready`` rises the top holds 12 request credits, ``FIFO_DEPTH`` write-data credits and
 the port holds one landing credit. A credit pulse returns one entry. A migration write request is sent
 only while the top holds two write-data credits for its beats, which it takes with the request. While
 ``core_ready`` is low the

@@ -175,15 +175,17 @@ full load these are the sources, per 1,000 core cycles:
      - 0.5 at most
      - two per swap, and a swap lasts at least 4,352 cycles
    * - back stalls for request credits
-     - about 4
-     - measured with random slow-tier lines on ports 4 to 7 and the engine paused
+     - under 1
+     - measured with random lines of 64 slow-tier units on ports 4 to 7, paused and with swaps back to
+       back (workload run)
    * - APB table accesses
      - one per access
      - at the firmware's pace, none in normal operation
 
 Selection alone therefore leaves the host at least 995 requests per 1,000 cycles. Credit back stalls
-depend on the traffic, and with swaps back to back and all demand on the slow tier they reach about
-10 per 1,000 on their own.
+depend on the traffic. With the demand spread over the four ports of one tier, each of them carries
+0.25 demand requests a cycle, and back-to-back swaps add about 0.11 copy requests a cycle to each port
+of both tiers. The request FIFO depth below keeps the stalls under one per 1,000 cycles at that load.
 
 Each group of banks also has its own registers for the write data and the init sweep. A write loads
 its data into all three when it is chosen, and the write-data registers hold zero during the init
@@ -195,11 +197,15 @@ shared resource except the commit write, with one bound: a migration pair that h
 for a port takes that port's next credit, and the demand for that port waits a cycle. Without the
 bound, demand that saturates one port would stop every swap, because every swap needs every port. With
 it, a swap takes about 35,000 core cycles while demand saturates one of its ports. One port carries
-about 0.6 requests a core cycle when all demand goes to it, limited by its 8 request credits over the
-round trip through the crossing.
+about 0.75 requests a core cycle when all demand goes to it, which is the rate of its channel clock.
 
-Each port's request FIFO holds 8 entries. The transport stage counts one credit per free entry, returned
-by the port as a pulse. Migration needs three credits and demand one, so two entries stay for demand.
+Each port's request FIFO holds 12 entries. The transport stage counts one credit per free entry, returned
+by the port as a pulse. A credit can be spent again 12 to 13 core cycles after its request left stage
+4, once the port's FIFO write, both pointer crossings and the registers at the transport stage are
+behind it. A port with 8 credits therefore carries at most about 0.6 requests a core cycle, and the
+channel's 0.75 needs 10. With 10 the random bursts of the spread load above still stall the host about
+once per 1,000 cycles, and with 12 less than once (run record Request credits). Migration needs three
+credits and demand one, so two entries stay for demand.
 The ports are too far from the credit logic for their outputs to reach it in the same cycle, so each
 port's ready level and credit pulses are registered first, and its credits follow ``core_ready`` one
 cycle later. A migration pair is therefore sent only while the registered ready level of both its
