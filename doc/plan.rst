@@ -543,9 +543,12 @@ synthesis and the FIFO depth) came out far from both, in opposite directions:
      - 10,890
 
 The port is mostly FIFO storage. Each step of ``FIFO_DEPTH`` adds about 530 registers and 700 cells, from
-6,304 cells at depth 2 to 9,105 at depth 6. We took 6, the accepted depth nearest the estimate, because
-a deeper FIFO costs only area and a shallower one lengthens the swap. The remaining gap was not closed,
-since the design review (Honolulu-TME design review, R9) allows no padding.
+6,304 cells at depth 2 to 9,105 at depth 6. We took 6 at first, the accepted depth nearest the
+estimate. The request FIFO's 12 entries (Request pipeline) add 391 registers, and with them the port
+meets its 58% utilization at ``FIFO_DEPTH`` 5 (58.5% placed in run trial-port-req12-fifo5, against 64.2%
+at depth 6). The swap without demand traffic takes 4,447 cycles at depths 4, 5 and 6 alike, so the data
+FIFOs' depth is set by area alone (run record Request credits). The remaining gap to the estimate was
+not closed, since the design review (Honolulu-TME design review, R9) allows no padding.
 
 The top is larger than estimated because the plan moves every port's data through registers placed
 at the legs of the L. The synthesis of the frozen RTL, in the sign-off runs of commit 6f57926
@@ -692,7 +695,8 @@ the west edge, which takes 622 pins at two M4 tracks (59.7 um) with room for the
 the port grew in width only. A margin of 1.08 um on each side keeps the M5 straps short of the north
 pins and gives a die of 67.068 x 64.80 um, that is 4,346.01 um2 against the goal of at most 4,347 um2.
 The routed port is 64.7% utilized (2,631.3 um2), because the tree, the hold buffers and the lockups
-come on top.
+come on top. With 12 request entries and ``FIFO_DEPTH`` 5 synthesis gives 1,865.4 um2, and the placed
+port fills 58.5% of the same core (run trial-port-req12-fifo5).
 
 The top is the L of Floorplan and power, 145,200 um2 of die and 143,300 um2 of core. The eight ports
 (34,768.1 um2) and the SRAMs (40,634.2 um2) take 75,402.2 um2 of it, and the routed top's standard

@@ -71,3 +71,7 @@ route-port-9,2026-12-27,b832d9f,channel_port,GDS,,,,,,,11414,fresh clone built b
 route-top-14,2026-12-27,b832d9f,honolulu_tme,GDS,,,,,,,69715,fresh clone built by make signoff for release 1.3; from the RTL with SWAP_MAX; the reset gates and the selection budget
 signoff-port-10,2026-12-27,b832d9f,channel_port,signoff,24.1,0.0,6.7,,0,2501.4,11414,SIGNOFF PASS (27 passed); --record; 8 threads; make signoff in a fresh clone (107 minutes in all); release 1.3; power 2.345 mW at SS; hold buffers 586 (48.2 um2); mutants 29 of 30 and 20 of 20 (survivor 11)
 signoff-top-12,2026-12-27,b832d9f,honolulu_tme,signoff,32.5,0.0,10.8,,0,9252.1,69715,SIGNOFF PASS (29 passed); --record; 8 threads; make signoff in a fresh clone; release 1.3; power 195.34 mW at SS; hold buffers 4052 (248.2 um2); flat setup +19.5 ps and hold +6.7 ps; earliest core_* 33.4 ps at FF; mutants 29 of 30 and 18 of 20 (survivors 1; 98; 107); own step own-four-state-netlist failed its start check (fixed in a802ae6)
+trial-port-req12,2026-12-27,bbb79a0,channel_port,GDS,23.5,0.0,,,0,,,request FIFO 12 and FIFO_DEPTH 6; 4 threads; slack and DRC from the flow's own report; placed 64.2% against 58% (floorplan check MISS); routed 66.7%; synthesis 9931 cells with 5376 registers
+trial-top-req12,2026-12-27,bbb79a0,honolulu_tme,GDS,36.4,0.0,,,0,,,with the views of trial-port-req12; 8 threads; slack and DRC from the flow's own report
+trial-port-req12-fifo5,2026-12-27,639135d,channel_port,GDS,19.8,0.0,8.1,,0,2482,,request FIFO 12 and FIFO_DEPTH 5; 8 threads; slack and DRC from the flow's own report; placed 58.5%; routed 61%; 12392 standard cells with taps; synthesis 9393 cells with 4856 registers
+trial-top-req12-fifo5,2026-12-27,639135d,honolulu_tme,GDS,29.0,0.0,11.1,,0,,,with the views of trial-port-req12-fifo5; 8 threads; slack and DRC from the flow's own report; 87604 standard cells with taps; synthesis 42457 cells

@@ -13,8 +13,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-# Synthesis gives 1909 um2 at FIFO_DEPTH 6, and the scan flops add 363 um2 (4981 DFFHQNx1 to SDFHx1).
-# With the taps and placement repair that is 58% of a 64.908 x 62.64 um core. The core height leaves the
+# Synthesis gives 1865 um2 with 12 request entries and FIFO_DEPTH 5, and the scan flops add about 354 um2
+# (4852 DFFHQNx1 to SDFHx1). With the taps and placement repair that is 58% of a 64.908 x 62.64 um core. The core height leaves the
 # west edge's 622 pins at two M4 tracks (59.7 um) room for corner keep-outs, so the port grew in width
 # only. The core keeps 1.08 um to the die on every side, so the M5 straps stop short of the north pins.
 export DIE_AREA = 0 0 67.068 64.80
