@@ -537,3 +537,49 @@ clk_ch0 edge)``, and ``make bench-cases-bad`` printed ``PROTOCOL CASES CAUGHT: e
 flag_bypass_bad idle_bad landing_bad offer_mark_bad pin_reset_bad staging_reuse_bad table_write_bad``.
 The ports' core-side pins, which the sign-off bench may not reach, have ``make bench-port-pins`` and its
 bad case ``core_pin_reset_bad`` (an ungated ``core_ready``), which failed on ``u_port[0].core_ready``.
+
+Row M6 at the drain front (release 1.4)
+---------------------------------------
+
+With the request FIFO at 12 entries and the data FIFOs at 5, ``+test=copy`` passed on
+``flag_bypass_bad`` at seed 1, so ``make bench-cases-bad`` reported the case as missed. Its random
+accesses had caught the patch by chance (seeds 2 and 5 of 1 to 5 on the new RTL). The copy run now
+spends 1,600 cycles of its first swap sending one demand read a cycle to lines of both units that the
+copy has read and not yet drained, two to five lines above the highest drain seen at the channel pins
+(a5f63a8). The scoreboard's owner check is the judge, as before.
+
+.. list-table:: ``+test=copy`` in the simulator
+   :header-rows: 1
+
+   * - Seed
+     - RTL
+     - ``flag_bypass_bad``, bench before
+     - ``flag_bypass_bad``, bench after
+   * - 1
+     - PASS
+     - PASS
+     - FAIL, ``port 7: unit f0721e line 127 sent to location 3f0721e1f, which holds unit 707a5a``
+   * - 2
+     - PASS
+     - FAIL
+     - FAIL, ``port 7: unit 82fa5f line 119 sent to location 382fa5f1d, which holds unit 02f21b``
+   * - 3
+     - PASS
+     - PASS
+     - FAIL, ``port 0: unit 12c1b2 line 116 sent to location 012c1b21d, which holds unit 92c9f6``
+   * - 4
+     - PASS
+     - PASS
+     - FAIL, ``port 6: unit b61918 line 122 sent to location 33619181e, which holds unit 36115c``
+   * - 5
+     - PASS
+     - FAIL
+     - FAIL, ``port 7: unit d43955 line 123 sent to location 3d439551e, which holds unit 543111``
+
+The first error comes within about 50 ns of the start of the new part at every seed. ``make
+bench-cases-bad`` then printed ``PROTOCOL CASES CAUGHT: early_beats_bad flag_bypass_bad idle_bad
+landing_bad offer_mark_bad pin_reset_bad staging_reuse_bad table_write_bad``. The distance of the
+lines from the drain seen was chosen from how often the patch failed, not from a measurement inside the
+design. The new part does not catch ``offer_mark_bad`` (row M7): the copy run failed on it at seeds 1 to
+3 in its random accesses after the new part, and passed at 4 and 5, so that case still rests on its
+proof (``make prove-case-m7``).
