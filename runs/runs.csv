@@ -75,3 +75,7 @@ trial-port-req12,2026-12-27,bbb79a0,channel_port,GDS,23.5,0.0,,,0,,,request FIFO
 trial-top-req12,2026-12-27,bbb79a0,honolulu_tme,GDS,36.4,0.0,,,0,,,with the views of trial-port-req12; 8 threads; slack and DRC from the flow's own report
 trial-port-req12-fifo5,2026-12-27,639135d,channel_port,GDS,19.8,0.0,8.1,,0,2482,,request FIFO 12 and FIFO_DEPTH 5; 8 threads; slack and DRC from the flow's own report; placed 58.5%; routed 61%; 12392 standard cells with taps; synthesis 9393 cells with 4856 registers
 trial-top-req12-fifo5,2026-12-27,639135d,honolulu_tme,GDS,29.0,0.0,11.1,,0,,,with the views of trial-port-req12-fifo5; 8 threads; slack and DRC from the flow's own report; 87604 standard cells with taps; synthesis 42457 cells
+route-port-10,2026-12-27,a5f63a8,channel_port,GDS,,,,,,,11694,fresh clone built by make signoff for release 1.4; from the RTL; request FIFO 12 and FIFO_DEPTH 5
+route-top-15,2026-12-27,a5f63a8,honolulu_tme,GDS,,,,,,,67716,fresh clone built by make signoff for release 1.4; from the RTL
+signoff-port-11,2026-12-27,a5f63a8,channel_port,signoff,22.1,0.0,8.0,,0,2461.4,11694,SIGNOFF PASS (27 passed); --record; 8 threads; make signoff in a fresh clone (103 minutes in all); release 1.4; power 2.396 mW at SS; hold buffers 770 (62.3 um2); mutants 29 of 30 and 20 of 20 (survivor 11); placed utilization 58.5%
+signoff-top-13,2026-12-27,a5f63a8,honolulu_tme,signoff,22.2,0.0,11.0,,0,9217.9,67716,SIGNOFF PASS (29 passed); --record; 8 threads; make signoff in a fresh clone; release 1.4; power 195.23 mW at SS; hold buffers 4555 (289.5 um2); flat setup +17.7 ps and hold +7.9 ps; earliest core_* 36.8 ps at FF; mutants 28 of 30 and 18 of 20 (survivors 1; 2; 98; 107); every own step passed
