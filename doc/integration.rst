@@ -5,15 +5,23 @@ Honolulu-TME integration notes
 left to the CXL controller, eight hardened ``channel_port`` blocks inside it and 24 SRAMs. The pins,
 registers and ordering rules are in the Honolulu-TME interface, and the floorplan, clocking and sizes
 in the Honolulu-TME plan. These notes give what the chip needs to place, route, balance and test the
-block. Every figure comes from the release run of release 1.3, ``make signoff`` in a fresh clone of
-commit b832d9f (runs signoff-port-10 and signoff-top-12), and from ``make clock-insertion`` on its build, unless it names another run.
+block. Every figure comes from the release run of release 1.4, ``make signoff`` in a fresh clone of
+commit a5f63a8 (runs signoff-port-11 and signoff-top-13), and from ``make clock-insertion`` on its build, unless it names another run.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 builds both levels again from the RTL, so the layout, the netlists and the timing views
-are new. The outline and the pin script (``flow/scripts/top_pins.tcl``, which places the pins by query)
-are those of release 1.1. For the chip:
+Release 1.4 builds both levels again from the RTL. The pins, the registers and the outline are those of
+release 1.3. Inside each port the request FIFO holds 12 entries and the write-data and read-data FIFOs 5
+(they held 8 and 6), so the layout, the netlists and the timing views are new. For the chip:
+
+* with all host demand on the four ports of one tier and swaps back to back, the block accepts 999
+  host requests per 1,000 cycles, where release 1.3 accepted 985 to 986;
+* ``LOST_N`` can count up to 12 demand requests that a port held when its channel reset started, where
+  it could count 8;
+* the ``clk_core`` arrival at the SRAM clock pins reaches 600.4 ps at SS (Clocks, below).
+
+What release 1.3 brought stands:
 
 * the register map is that of release 1.2, with ``SWAP_MAX`` at 0x02C (Honolulu-TME interface,
   Registers). Software that polls ``SWAP_CYCLES`` to size its migration budget can read ``SWAP_MAX``
@@ -80,15 +88,15 @@ has a rectangular outline.
 Pins
 ----
 
-The pins by interface, from the LEF of release 1.1, with the L as the outline. Release 1.3 places its
-pins with the same script, and the table was not written again from its LEF. Spans run along the edge, x on the
+The pins by interface, from the LEF of release 1.1, with the L as the outline. Releases 1.3 and 1.4
+place their pins with the same script, and the table was not written again from their LEFs. Spans run along the edge, x on the
 south and north edges and y on the west and east edges. The host pins, ``clk_core`` and ``rst_core_n``
 stop 0.1 um short of the notch's edges, because the top's router keeps the notch as an obstruction
 and a pin that ended on it would break the end-of-line spacing. The chip's wire to each of them must
 reach 0.1 um inside the outline.
 
 .. The table below is the output of make pin-table (scripts/pin_table.py) on the hand-off LEF that make
-   views wrote in the release run of commit 6bf3656. It was not written again for release 1.3, whose
+   views wrote in the release run of commit 6bf3656. It was not written again for releases 1.3 and 1.4, whose
    pin script and top ports are those of that release; that the pins stand where they stood was not
    checked.
 
@@ -300,91 +308,94 @@ Figures are in ps.
      - FF earliest, mean, latest
    * - ``clk_core``, every flop
      - func
-     - 32,651
-     - 451.3, 490.9, 524.2
-     - 288.5, 327.3, 354.9
+     - 33,683
+     - 485.3, 510.2, 568.4
+     - 331.5, 346.9, 379.0
    * - ``clk_core``, the top's flops
      - func
      - 10,995
-     - 451.3, 480.8, 524.2
-     - 288.5, 320.2, 354.9
+     - 485.3, 506.8, 568.4
+     - 331.5, 345.3, 379.0
    * - ``clk_core``, the ports' flops
      - func
-     - 21,656
-     - 475.2, 496.0, 515.1
-     - 310.2, 330.9, 354.0
+     - 22,688
+     - 501.0, 511.8, 526.4
+     - 335.7, 347.7, 360.0
    * - ``clk_core``, SRAM clock pins
      - func
      - 24
-     - 483.1, 502.8, 532.4
-     - 304.7, 329.2, 361.5
+     - 522.8, 548.8, 600.4
+     - 343.3, 365.9, 400.6
    * - ``pclk``
      - func
      - 90
-     - 203.4, 204.5, 205.4
-     - 131.0, 133.1, 134.3
+     - 196.2, 199.3, 200.6
+     - 126.4, 129.3, 131.3
    * - ``clk_ch0``
      - func
-     - 2,280
-     - 228.5, 233.7, 239.3
-     - 139.3, 146.0, 150.3
+     - 2,020
+     - 228.5, 233.0, 236.6
+     - 142.0, 145.2, 148.4
    * - ``clk_ch1``
      - func
-     - 2,280
-     - 231.5, 236.7, 242.2
-     - 139.3, 146.0, 150.3
+     - 2,020
+     - 229.4, 233.9, 237.5
+     - 140.8, 144.1, 147.2
    * - ``clk_ch2``
      - func
-     - 2,280
-     - 230.9, 236.1, 241.6
-     - 138.8, 145.4, 149.8
+     - 2,020
+     - 228.4, 233.0, 236.5
+     - 140.6, 143.9, 147.0
    * - ``clk_ch3``
      - func
-     - 2,280
-     - 231.1, 236.3, 241.9
-     - 138.6, 145.2, 149.5
+     - 2,020
+     - 233.5, 238.1, 241.6
+     - 143.1, 146.4, 149.5
    * - ``clk_ch4``
      - func
-     - 2,280
-     - 189.9, 195.1, 200.7
-     - 114.7, 121.3, 125.6
+     - 2,020
+     - 189.2, 193.7, 197.3
+     - 117.1, 120.3, 123.5
    * - ``clk_ch5``
      - func
-     - 2,280
-     - 190.4, 195.6, 201.2
-     - 114.9, 121.5, 125.8
+     - 2,020
+     - 189.5, 194.0, 197.6
+     - 117.3, 120.5, 123.7
    * - ``clk_ch6``
      - func
-     - 2,280
-     - 190.2, 195.4, 201.0
-     - 114.8, 121.4, 125.8
+     - 2,020
+     - 189.4, 193.9, 197.5
+     - 117.2, 120.5, 123.6
    * - ``clk_ch7``
      - func
-     - 2,280
-     - 190.3, 195.5, 201.0
-     - 114.8, 121.4, 125.8
+     - 2,020
+     - 189.3, 193.9, 197.4
+     - 117.1, 120.4, 123.6
    * - ``scan_clk``, every flop
      - shift
-     - 50,981
-     - 358.0, 424.3, 457.6
-     - 218.1, 271.1, 302.5
+     - 49,933
+     - 384.0, 434.4, 467.1
+     - 224.7, 283.9, 302.8
    * - ``scan_clk``, the top's flops
      - shift
      - 11,085
-     - 358.0, 387.7, 430.9
-     - 218.1, 249.8, 284.4
+     - 384.0, 405.5, 467.1
+     - 224.7, 268.8, 302.8
    * - ``scan_clk``, the ports' flops
      - shift
-     - 39,896
-     - 407.4, 434.5, 457.6
-     - 251.0, 277.0, 302.5
+     - 38,848
+     - 427.9, 442.6, 459.9
+     - 276.8, 288.3, 301.8
    * - ``scan_clk``, SRAM clock pins
      - shift
      - 24
-     - 389.8, 409.5, 439.1
-     - 234.3, 258.8, 291.0
+     - 421.5, 447.5, 499.1
+     - 267.0, 289.6, 324.4
 
-The ``clk_core`` and ``clk_chN`` figures agree with the own clock-tree check of the same run. Each
+The ``clk_core`` and ``clk_chN`` figures agree with the own clock-tree check of the same run, which
+judges the flops. The SRAM clock pins come after the latest flop, up to 600.4 ps at SS, which is 0.4 ps
+past the 600 ps insertion of the requirements if an SRAM pin counts as a sink of the tree; setup and hold
+at every SRAM pin are signed off at SS and FF. Each
 session warns that the parasitics of 8 nets of the port's SPEF, the clock-tree leaves
 ``clknet_leaf_0__017302_`` to ``clknet_leaf_7__017302_``, are summed from several entries. In release
 1.1 these were the top's leaves that drive a port's clock pins, whose wire lies partly in each level's
@@ -449,9 +460,10 @@ the port's register paths and not the period. The estimate of 964.339 ps went wi
 buffer at its pin and most hold buffers went; which of the old layout's paths it came from is still
 not known.
 
-The views of release 1.3 give 940.996 ps at SS again, 728.2 ps typical and 523.7 ps at FF, so at SS the
-writer's own estimate lies above the period once more, and the top's minimum-period item passes by
-4 fs. Which of the new port's paths the estimate comes from was not traced. Whatever the view states,
+The views of release 1.3 gave 940.996 ps at SS again, 728.2 ps typical and 523.7 ps at FF, and those of
+release 1.4 give 940.996 ps, 664.9 ps and 484.2 ps, so at SS the writer's own estimate lies above the
+period once more, and the top's minimum-period item passes by 4 fs. Which of the port's paths the
+estimate comes from was not traced. Whatever the view states,
 the chip may rely on the port's sign-off: every path of the port
 meets the 941 ps period at SS and FF with the derates and the uncertainty in, and the crossings meet
 their own bounds.
@@ -513,9 +525,9 @@ resets released during shift. The shift simulation of the release run, which has
 every functional clock low and every reset asserted, and passed on all 32 chains.
 
 There are 32 chains from ``scan_in[K]`` to ``scan_out[K]``. Each threads one of the four chains of a
-port and 346 or 347 of the top's flops, and holds 1,591 to 1,593 flops (port chains 1,245 or 1,246).
-The chains hold 50,943 scan flops in all. A DLLx1 lockup latch stands at every crossing between trees,
-40 at the top and 8 in each port, so a chain holds 3 or 5. The latches do not invert. The ASAP7 scan
+port and 346 or 347 of the top's flops, and holds 1,559 or 1,560 flops (port chains 1,213). The chains
+hold 49,895 scan flops in all. A DLLx1 lockup latch stands at every crossing between trees, 38 at the
+top and 8 in each port, so a chain holds 3 or 5. The latches do not invert. The ASAP7 scan
 flop has an inverted output only, so a chain inverts a bit once for every flop on it. A bit set up at
 ``scan_in[K]`` before a rising edge appears at ``scan_out[K]`` after as many edges as the chain holds
 flops, inverted where that count is odd. ``build/honolulu_tme/results/scan_chains.txt`` lists each
@@ -526,8 +538,8 @@ Power and IR drop
 -----------------
 
 Sign-off gives power at SS, in functional mode, with the activity of the testbench's workload run
-(``+test=workload``, 27,076 ns at the mission clocks, from a simulation without cell delays, so glitch
-power is left out).
+(``+test=workload``, its mixed part of 27,076 ns at the mission clocks, from a simulation without cell
+delays, so glitch power is left out).
 
 .. list-table::
    :header-rows: 1
@@ -536,20 +548,20 @@ power is left out).
      - Power at SS (mW)
      - Run
    * - one ``channel_port``
-     - 2.345
-     - signoff-port-10
+     - 2.396
+     - signoff-port-11
    * - the eight ports, each at its own run's figure
-     - 18.76
-     - signoff-top-12
+     - 19.17
+     - signoff-top-13
    * - the top's standard cells
-     - 22.55
-     - signoff-top-12
+     - 22.04
+     - signoff-top-13
    * - the 24 SRAMs
      - 154.03
-     - signoff-top-12
+     - signoff-top-13
    * - whole block
-     - 195.34
-     - signoff-top-12
+     - 195.23
+     - signoff-top-13
 
 The SRAM figure is the report's macro power less the ports. It is the sum of the 72.03 mW that the
 fakerams' Liberty gives, a typical view only, and 82.0 mW, which equals the specification's per-macro
@@ -557,8 +569,8 @@ figures (3 mW for a 256x128, 5 mW for a 256x256, 2 mW for a 256x64) that sign-of
 instance. The SRAM power therefore counts both, is an estimate, and so are the block's total and the IR
 drop.
 
-The worst static IR drop is 1.38% at the top, on VDD (limit 2%), and 0.21% in the port, on VDD (limit
-1%), 1.59% in all against the 3% of each rail. The plan shares out the budget between the levels
+The worst static IR drop is 1.14% at the top, on VSS (limit 2%), and 0.23% in the port, on VSS (limit
+1%), 1.37% in all against the 3% of each rail. The plan shares out the budget between the levels
 (Honolulu-TME plan, Floorplan and power).
 
 Estimates and open items
@@ -570,13 +582,16 @@ These figures rest on the fakeram views, which have a typical corner only, and a
 * the SRAM power, and with it the block's power;
 * the IR drop, which takes that power.
 
-Open at release 1.3:
+Open at release 1.4:
 
 * the insertion figures leave out OCV;
-* the block's worst hold slack at FF is 10.8 ps at sign-off and 6.7 ps in the flat session, inside a
+* the ``clk_core`` arrival at the SRAM clock pins reaches 600.4 ps at SS, and the skew from the earliest
+  flop to the latest SRAM pin is 115.1 ps;
+* the block's worst hold slack at FF is 11.0 ps at sign-off and 7.9 ps in the flat session, inside a
   port's scan chain; the host inputs keep a minimum delay of 0 against the mean ``clk_core`` arrival;
-* the worst flat setup slack is +19.5 ps at SS, on ``host_req_valid`` into the front end's skid register;
-* the ports' ``core_*`` promise holds with 3.4 ps to spare at the earliest copy at FF (33.4 ps against
+* the worst flat setup slack is +17.7 ps at SS, on ``host_req_addr[33]`` into the front end's skid
+  register;
+* the ports' ``core_*`` promise holds with 6.8 ps to spare at the earliest copy at FF (36.8 ps against
   30 ps), kept by the views' hold floor and the top's repair, not by a margin of the layout;
 * the items that the README lists as not done or not checked, among them the drc deck run on 388 of the
   top's 1,936 windows, the shift simulation without cell delays, the top's optimistic setup view of the
