@@ -11,7 +11,10 @@ are faults of the release 1.2 RTL against the requirements and the interface, me
 Row F4 is a fault of the release 1.3 RTL, mended in release 1.4. Its change of the FIFO depths was
 reviewed by a reader who had no part in it, with the requirements, the plan and the RTL. That review
 found that 12 request entries alone took the port past its 58% utilization (row F5), and found no
-fault in the counter and pointer widths, the Gray code of 24 states or the credits across resets.
+fault in the counter and pointer widths, the Gray code of 24 states or the credits across resets. Its
+lesser findings (no committed run of the failing traffic, stale sizes, a credit round trip given as 13
+cycles where it measured 12 to 13) were mended in the testbench and the plan. The data FIFOs of 5
+entries, which answer row F5, were not reviewed again.
 
 .. list-table::
    :header-rows: 1
