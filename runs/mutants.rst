@@ -323,3 +323,53 @@ The release run of b832d9f drew the mutants anew, since the new RTL adds express
 
 The release bars ran on 893353b, which holds the new check, and left survivors 1 and 107 at the top (29
 of 30 caught, 19 of 20 in control logic) and 11 in the port (29 of 30, 20 of 20).
+
+Survivors of release 1.4
+------------------------
+
+The release run of a5f63a8 drew the mutants anew (the port's index widths changed with the request
+FIFO of 12 entries) and passed both mutant checks with these survivors:
+
+.. code-block:: text
+
+   top  survivor 1 (all): rtl/port/core_side.sv:156: u_port[2].u_core_side.request_write_index[0]
+     inverted in 'request_write_index == FIRST_INDEX', in the logic of u_port[2].u_core_side.write_slot
+   top  survivor 2 (all): rtl/port/flush_handshake.sv:61: bit 0 of a constant inverted in
+     'if (in_reset) begin', in the logic of u_port[2].u_core_handshake.acknowledge
+   top  survivor 98 (control): rtl/port/flush_handshake.sv:23: '!reset_n' stuck at 0, in the logic of
+     u_port[4].u_core_handshake.in_reset
+   top  survivor 107 (control): rtl/top/tracker_sequencer.sv:66: u_tracker.u_sequencer.maintenance_row[1]
+     stuck at 1 in 'end else if (fire) begin'
+   port survivor 11 (all): rtl/port/core_side.sv:160: u_core_side.write_slot[3] stuck at 1 in
+     'request_write && write_slot[slot]', in the logic of u_core_side.demand_flags
+
+* 1 and 11 corrupt the demand flags of the port's request FIFO, so a flush counts the wrong number of
+  demand requests into ``LOST_N``. The bench compared ``LOST_N`` only within a slack of a full FIFO
+  plus two, because up to two requests that the controller took just before a flush may be counted.
+* 98 is the survivor of release 1.3 again. The check of 6a04bff reads ``LOST_N`` after a core reset and
+  requires 0, after checking that each port lost a request to its channel reset. A port's losses can all
+  be demand requests that the top dropped while the port was not ready, which the top's count holds and
+  the core reset clears, and then the kept count of the port's core side is 0 as well. Which of the
+  sign-off run's draws left port 4 so was not traced.
+* 2 is survivor 1 of release 1.3, and 107 is survivor 106 of the earlier draws (``make prove-mutants``
+  proves it, and passed in the release run).
+
+8c8ae60 makes ``+test=reset_channel`` exact where the interface allows it. Before the two resets in
+mid-swap and before each port's reset in traffic, the controller holds ``ch_req_ready`` low for 24
+channel cycles, so the core side has seen every release when the flush starts, and ``LOST_N`` must then
+rise by exactly the demand requests that the host had accepted for that port and that never reached its
+controller. Each port's reset in traffic also follows a demand read sent as the controller stops, which
+waits in the port's FIFO, so the core side itself always counts a loss. On copies of the RTL with each
+mutant applied by hand to its instance, the run failed at seeds 1 and 2:
+
+.. code-block:: text
+
+   98:  lost count over a core reset: LOST_4 reads 10 after the init sweep, not 0
+   1:   channel reset in swap: LOST_2 rose by 6, the bench counts exactly 8 demand requests lost
+   11:  channel reset in traffic: LOST_0 rose by 16, the bench counts exactly 6 demand requests lost
+
+The mutant checks of ``.ci/run`` on 8c8ae60 (same draw) then caught 1 and 98 at the top by
+``test=reset_channel`` and 11 in the port by the same run: top 29 of 30 and 19 of 20 in control logic
+(survivors 2 and 107), port 30 of 30 and 20 of 20. Survivor 2 keeps the reasoning of release 1.3 and
+has no test. The release bars ran on 120e646, with the bench of a5f63a8, and judged the survivors of
+the release run.

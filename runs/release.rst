@@ -1,6 +1,142 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 builds both levels from the RTL again, with each port's request FIFO at 12 entries and its
+data FIFOs at 5. Its figures come from one run of ``make signoff SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--record`` in a fresh clone of a5f63a8 with an empty build folder, and from the release
+bars that followed on that build. What changed is in the run record Request credits.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+     - Result
+   * - synthesis, both levels to GDS and the port's views
+     - 8
+     - 7 minutes (the top's GDS after 7)
+     - port 11,694 cells, top 67,716
+   * - ``signoff run`` on ``channel_port``, ``--record``
+     - 8
+     - 24 minutes
+     - ``SIGNOFF PASS channel_port: 27 passed``
+   * - ``signoff run`` on ``honolulu_tme``, ``--record``
+     - 8
+     - 58 minutes (its drc check ended at 3,460 s)
+     - ``SIGNOFF PASS honolulu_tme: 29 passed``
+   * - own checks, floorplan and scan checks, scan simulations, cut proofs, mutant proofs, protocol
+       cases, port-pin bench and reset proofs, each with its bad case
+     - 4
+     - 14 minutes
+     - every step passed
+   * - whole ``make signoff``
+     - 8
+     - 104 minutes (1:43:46)
+     - ``ALL SIGN-OFF STEPS PASSED``
+
+``.ci/run`` ran beside the sign-off runs, on e5d426d (the same sources with the records), with an empty
+``HOME`` and 4 threads, and exited with 0 after 46 minutes.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` then ran on 120e646 on the same build, the top's with 8
+threads beside the port's with 3, each with its own ``--out``. Both started when the top's sign-off run
+had ended, so for their first 14 minutes the make's own steps ran beside them on 4 more threads, and
+``.ci/run`` on 4 more from the eighth minute, which oversubscribed the 15 cores. The port's took 43
+minutes. 120e646 holds the bench of a5f63a8 and the new ``runs/signoff.csv``. The lines that they
+printed, without their notes:
+
+.. code-block:: text
+
+   signoff 1.6d: channel_port (block, asap7); logs in /var/cache/rel14/build/signoff/release-channel_port
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  placement    4 of 4 items passed, 13 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  lvs          7 of 7 items passed, 61 s
+   PASS  equiv        5 of 5 items passed, 131 s
+   PASS  crossings    8 of 8 items passed, 282 s
+   PASS  grid         7 of 7 items passed, 542 s
+   PASS  rtl          5 of 5 items passed, 542 s
+   PASS  routing      6 of 6 items passed, 743 s
+   PASS  coverage     3 of 3 items passed, 1028 s
+   PASS  bench        16 of 16 items passed, 1137 s
+   PASS  electrical   13 of 13 items passed, 1151 s
+   PASS  parasitics   3 of 3 items passed, 1151 s
+   PASS  corners      11 of 11 items passed, 1151 s
+   PASS  slack        36 of 36 items passed, 1152 s
+   PASS  clocks       13 of 13 items passed, 1529 s
+   PASS  constrained  19 of 19 items passed, 1529 s
+   PASS  exceptions   3 of 3 items passed, 1529 s
+   PASS  sdc          22 of 22 items passed, 1530 s
+   PASS  power        5 of 5 items passed, 1930 s
+   PASS  ir           2 of 2 items passed, 2027 s
+   PASS  drc          3 of 3 items passed, 2225 s
+   PASS  gatesim      22 of 22 items passed, 2500 s
+   PASS  mutants      2 of 2 items passed, 2552 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_host_accept_per_kcycle=999 bench_workload_mixed_end_ns=27076 bench_swap_cycles=4447 synth_cells=9393 die_area_um2=4346 core_area_um2=4065.8 cell_area_um2=2461.4 wire_length_um=94716 power_mw=2.396 period_ns=0.941 setup_slack_ns=0.022065 hold_slack_ns=0.007953 timed_endpoints=17447 exceptions=20 excepted_endpoints=5718 max_delays_ns=2.191
+   SIGNOFF PASS channel_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff 1.6d: honolulu_tme (block, asap7); logs in /var/cache/rel14/build/signoff/release-honolulu_tme
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  placement    4 of 4 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  design       14 of 14 items passed, 116 s
+   PASS  grid         7 of 7 items passed, 122 s
+   PASS  parasitics   3 of 3 items passed, 305 s
+   PASS  electrical   13 of 13 items passed, 306 s
+   PASS  slack        42 of 42 items passed, 310 s
+   PASS  corners      11 of 11 items passed, 310 s
+   PASS  equiv        6 of 6 items passed, 472 s
+   PASS  crossings    9 of 9 items passed, 477 s
+   PASS  coverage     3 of 3 items passed, 524 s
+   PASS  bench        25 of 25 items passed, 653 s
+   PASS  lvs          7 of 7 items passed, 661 s
+   PASS  rtl          6 of 6 items passed, 797 s
+   PASS  power        13 of 13 items passed, 1171 s
+   PASS  routing      6 of 6 items passed, 1433 s
+   PASS  gatesim      24 of 24 items passed, 1508 s
+   PASS  macros       19 of 19 items passed, 1563 s
+   PASS  ir           2 of 2 items passed, 1734 s
+   PASS  clocks       13 of 13 items passed, 3112 s
+   PASS  exceptions   3 of 3 items passed, 3112 s
+   PASS  constrained  19 of 19 items passed, 3120 s
+   PASS  sdc          30 of 30 items passed, 3121 s
+   PASS  mutants      2 of 2 items passed, 3131 s
+   PASS  drc          3 of 3 items passed, 3476 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_host_accept_per_kcycle=999 bench_workload_mixed_end_ns=27076 bench_swap_cycles=4447 synth_cells=42425 die_area_um2=1.936e+05 core_area_um2=1.916e+05 cell_area_um2=9217.9 wire_length_um=1.5306e+06 power_mw=195.23 period_ns=0.941 setup_slack_ns=0.022236 hold_slack_ns=0.010961 timed_endpoints=58225 exceptions=25 excepted_endpoints=6209 max_delays_ns=12.191
+   SIGNOFF PASS honolulu_tme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's took 58 minutes, its drc check ending at 3,476 s. The mutant checks of both bars drew the
+survivors of the release run (port 11; top 1, 2, 98 and 107), since they ran the bench of a5f63a8.
+
 Release 1.3
 -----------
 
