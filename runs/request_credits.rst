@@ -110,8 +110,11 @@ depth does not set the swap time between 4 and 6 entries.
 Not covered
 -----------
 
-* Demand spread over the fast tier's ports with swaps back to back was not run; the copy traffic is the
-  same on both tiers, since every swap reads one unit and writes the other in each.
+* Demand on the fast tier alone cannot keep swaps going, since no slow-tier unit then gets hot. A probe
+  that was not committed sent nine tenths of the demand to 64 fast-tier units at home and one tenth to
+  64 slow-tier units, with the settings of the workload run's slow-tier part (seeds 1 and 2): 998 paused
+  and 991 with swaps back to back (12 swaps) on the release 1.3 RTL, 1,000 and 999 (13 swaps) on
+  a5f63a8's RTL. No committed run measures it.
 * The workload run's slow-tier part runs at seed 1 in sign-off; seeds 2 to 4 ran by hand.
 * Controllers that stall requests or answer later than 40 ns lengthen the credit round trip, and no run
   measures acceptance with them under this load.
