@@ -83,21 +83,44 @@ close $handle
 file rename -force $results/timing.txt.part $results/timing.txt
 
 # CLOCK TREES
-# Insertion is the clock's arrival at each flop without the 5% derates, and skew the spread of those
-# arrivals over every flop of the clock. SRAM clock pins hang on the same tree but are no flops.
-# all_registers -clock also returns flops that the clock reaches only through a mux input that case
-# analysis holds off, so each pin must show the clock among its own clocks.
+# A tree's sinks are the clock pins at which it ends: every flop and latch that it clocks and every SRAM
+# clock pin. A clock gate passes the tree on to its registers, which are judged in its place. Insertion
+# is the clock's arrival at each sink without the 5% derates, and skew the spread of those arrivals over
+# every sink of the clock. all_registers -clock also returns pins that the clock reaches only through a
+# mux input that case analysis holds off, so each pin must show the clock among its own clocks.
+proc clock_reaches {pin clock} {
+  expr {[lsearch -exact [lmap reaching [get_property $pin clocks] {get_name $reaching}] $clock] >= 0}
+}
+
+proc is_macro_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  expr {[get_property $cell is_macro] || [get_property $cell is_memory]}
+}
+
+# The flops of a clock, for the means that the port's budgets count from
 proc flop_clock_pins {clock} {
   lmap pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-      continue
-    }
-    if {[lsearch -exact [lmap reaching [get_property $pin clocks] {get_name $reaching}] $clock] < 0} {
-      continue
-    }
-    set pin
+    expr {![is_macro_pin $pin] && [clock_reaches $pin $clock] ? $pin : [continue]}
   }
+}
+
+# Every sink of a clock's tree, as {kind pin}, kind flop, latch or sram
+proc tree_sinks {clock} {
+  set sinks {}
+  foreach {kind pins} [list flop [all_registers -clock $clock -edge_triggered -clock_pins] \
+      latch [all_registers -clock $clock -level_sensitive -clock_pins]] {
+    foreach pin $pins {
+      if {![clock_reaches $pin $clock]} {
+        continue
+      }
+      if {[is_macro_pin $pin]} {
+        lappend sinks [list sram $pin]
+      } elseif {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend sinks [list $kind $pin]
+      }
+    }
+  }
+  return $sinks
 }
 
 proc arrivals {pins} {
@@ -106,18 +129,26 @@ proc arrivals {pins} {
 
 proc spread {arrivals} {
   set times [lsort -real [lmap item $arrivals { lindex $item 0 }]]
-  format "%s to %s ps over %d flops" [ps [lindex $times 0]] [ps [lindex $times end]] [llength $times]
+  format "%s to %s ps over %d sinks" [ps [lindex $times 0]] [ps [lindex $times end]] [llength $times]
 }
 
-proc tree_items {clock arrivals group insertion_limit skew_limit} {
-  set sorted [lsort -real -index 0 $arrivals]
+# sinks: the {kind pin} pairs of one tree
+proc tree_items {clock sinks group insertion_limit skew_limit} {
+  set counts [dict create flop 0 latch 0 sram 0]
+  foreach sink $sinks {
+    dict incr counts [lindex $sink 0]
+  }
+  set kinds [join [lmap kind {flop latch sram} {
+    expr {[dict get $counts $kind] ? "[dict get $counts $kind] ${kind}s" : [continue]}
+  }] ", "]
+  set sorted [lsort -real -index 0 [arrivals [lmap sink $sinks { lindex $sink 1 }]]]
   lassign [lindex $sorted 0] early early_pin
   lassign [lindex $sorted end] late late_pin
   set skew [expr {$late - $early}]
   check [expr {[ps $late] <= $insertion_limit}] \
-    "$::corner $clock insertion to $group: [ps $late] ps at $late_pin, over [llength $sorted] flops (at most $insertion_limit)"
+    "$::corner $clock insertion to $group: [ps $late] ps at $late_pin, over [llength $sorted] sinks ($kinds) (at most $insertion_limit)"
   check [expr {[ps $skew] <= $skew_limit}] \
-    "$::corner $clock skew over $group: [ps $skew] ps, [ps $early] to [ps $late] (at most $skew_limit)"
+    "$::corner $clock skew over $group: [ps $skew] ps, [ps $early] at $early_pin to [ps $late] (at most $skew_limit)"
 }
 
 # CORE-SIDE BUDGETS
@@ -245,29 +276,35 @@ file rename -force $results/budgets.txt.part $results/budgets.txt
 if {$mode eq "func"} {
   set lines {}
   unset_timing_derate
-  set core_arrivals [arrivals [flop_clock_pins clk_core]]
+  set core_sinks [tree_sinks clk_core]
   set groups [dict create]
-  foreach item $core_arrivals {
-    set group [expr {[regexp {^(u_port\[[0-7]\])/} [lindex $item 1] -> port] ? $port : "top"}]
-    dict lappend groups $group $item
+  foreach sink $core_sinks {
+    set name [get_full_name [lindex $sink 1]]
+    set group [expr {[regexp {^(u_port\[[0-7]\])/} $name -> port] ? $port : "top"}]
+    if {[lindex $sink 0] eq "sram"} {
+      set group "sram"
+    }
+    dict lappend groups $group [list [get_property [lindex $sink 1] arrival_max_rise] $name]
   }
   set reached [llength [lsearch -all -glob [dict keys $groups] u_port*]]
-  check [expr {[dict exists $groups top] && $reached == 8}] "clk_core reaches flops of the top and of $reached of 8 ports"
+  check [expr {[dict exists $groups top] && $reached == 8}] "clk_core reaches sinks of the top and of $reached of 8 ports"
+  check [dict exists $groups sram] "clk_core reaches SRAM clock pins ([expr {[dict exists $groups sram] ? [llength [dict get $groups sram]] : 0}])"
   foreach group [lsort -dictionary [dict keys $groups]] {
-    note "--   $corner clk_core at the flops of [expr {$group eq "top" ? "the top" : $group}]: [spread [dict get $groups $group]]"
+    set place [expr {$group eq "top" ? "the top's flops and latches" : $group eq "sram" ? "the SRAM clock pins" : "the flops and latches of $group"}]
+    note "--   $corner clk_core at $place: [spread [dict get $groups $group]]"
   }
-  if {[llength $core_arrivals]} {
-    tree_items clk_core $core_arrivals "every core flop" $::env(CORE_INSERTION_PS) $::env(CORE_SKEW_PS)
+  if {[llength $core_sinks]} {
+    tree_items clk_core $core_sinks "every clk_core sink" $::env(CORE_INSERTION_PS) $::env(CORE_SKEW_PS)
   }
 
   foreach port $ports {
     regexp {\[([0-7])\]} $port -> index
-    set channel_arrivals [arrivals [flop_clock_pins clk_ch$index]]
-    if {[llength $channel_arrivals] == 0} {
-      check 0 "clk_ch$index reaches no flop"
+    set channel_sinks [tree_sinks clk_ch$index]
+    if {[llength $channel_sinks] == 0} {
+      check 0 "clk_ch$index reaches no sink"
       continue
     }
-    tree_items clk_ch$index $channel_arrivals "the flops of $port" $::env(CHANNEL_INSERTION_PS) $::env(CHANNEL_SKEW_PS)
+    tree_items clk_ch$index $channel_sinks "every clk_ch$index sink, in $port" $::env(CHANNEL_INSERTION_PS) $::env(CHANNEL_SKEW_PS)
   }
 
   set handle [open $results/clocks.txt.part w]
