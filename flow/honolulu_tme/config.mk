@@ -56,6 +56,11 @@ export PRE_CTS_TCL = $(PROJECT_FLOW)/scripts/top_tree_before.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW)/scripts/top_tree.tcl
 export TOP_FLOW_SDC := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+# Distance from an SRAM clock pin beyond which its buffer is fed one level above the leaf drivers' feeds
+# (top_tree.tcl). On placement estimates, a leaf-level feed 80 to 90 um away clocked an SRAM about 20 ps
+# after the flops' median, and one 115 to 195 um away 45 to 50 ps after it; a feed one level up 145 to
+# 240 um away clocked it within 3 ps of the median.
+export SRAM_FEED_REACH = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 50
 export HOLD_SLACK_MARGIN = 10
 # Rebuilt on the port's views with the core_* promise, the top's worst setup path was a host input into

@@ -44,43 +44,61 @@ proc net_driver { net } {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own at its clock pin, of the leaf's flavour, driven from the net that
-# feeds the nearest ungated register leaf, so that it stands at the leaves' level. A leaf that drove
-# SRAMs as well came 150 ps late, its registers with it. Timing repair would turn these buffers into
-# delay cells, clocking an SRAM up to 200 ps after the registers, so they are kept as built.
-set leaves {}
+# Each SRAM clock pin is a sink of the register tree, with the same insertion and skew targets as the
+# flops. It gets a buffer of its own beside the pin, a BUFx12f for the pin's 25 fF, whose input sits at
+# the level of the register leaves' drivers: it is fed from the net that feeds the leaf driver nearest
+# the pin. A feed whose driver stands far from the pin would carry the long wire at a leaf driver's
+# slew and slow that driver's own leaves too, and the wire takes about as long as a level of the tree.
+# So an SRAM with no leaf driver's feed within SRAM_FEED_REACH um is fed from the net one level up.
+# Timing repair would turn these buffers into delay cells, so they are kept as built.
+proc leaf_feeds { net } {
+  set feeds {}
+  foreach leaf [ungated_leaves $net] {
+    set feed [[[net_driver $leaf] findITerm A] getNet]
+    if { [lsearch -exact $feeds $feed] < 0 } {
+      lappend feeds $feed
+    }
+  }
+  return $feeds
+}
+
+proc driver_gap { net box } {
+  lassign [[net_driver $net] getLocation] x y
+  ord::dbu_to_microns [expr { abs($x - [$box xMin]) + abs($y - [$box yMin]) }]
+}
+
+set feeds {}
 foreach pin $::sram_clock_pins {
   lassign $pin inst_name net_name
-  if { ![dict exists $leaves $net_name] } {
-    dict set leaves $net_name [ungated_leaves [$block findNet $net_name]]
+  if { ![dict exists $feeds $net_name] } {
+    dict set feeds $net_name [leaf_feeds [$block findNet $net_name]]
   }
   set sram [$block findInst $inst_name]
   set clock_box [[$sram findITerm clk] getBBox]
-  set best NULL
-  set best_distance 1e12
-  foreach leaf [dict get $leaves $net_name] {
-    lassign [[net_driver $leaf] getLocation] x y
-    set gap [expr { abs($x - [$clock_box xMin]) + abs($y - [$clock_box yMin]) }]
-    if { $gap < $best_distance } {
-      set best $leaf
-      set best_distance $gap
+  set feed NULL
+  set gap 1e12
+  foreach candidate [dict get $feeds $net_name] {
+    set candidate_gap [driver_gap $candidate $clock_box]
+    if { $candidate_gap < $gap } {
+      set feed $candidate
+      set gap $candidate_gap
     }
   }
-  set leaf_driver [net_driver $best]
-  foreach iterm [$leaf_driver getITerms] {
-    if { [$iterm isInputSignal] } {
-      set feed [$iterm getNet]
-    }
+  set level "leaf drivers' feed"
+  if { $gap > $::env(SRAM_FEED_REACH) } {
+    set feed [[[net_driver $feed] findITerm A] getNet]
+    set gap [driver_gap $feed $clock_box]
+    set level "one level up"
   }
   [$sram findITerm clk] connect $feed
   set side [expr { [$sram getOrient] == "MY" ? 1.0 : -1.0 }]
   set x [expr { [ord::dbu_to_microns [$clock_box xMin]] + $side * 2.5 }]
   set y [ord::dbu_to_microns [$clock_box yMin]]
-  regexp {_ASAP7_75t_[A-Z]+$} [[$leaf_driver getMaster] getName] flavour
-  set buffer [insert_buffer -buffer_cell BUFx4f$flavour -load_pins [get_pins $inst_name/clk] \
+  regexp {_ASAP7_75t_[A-Z]+$} [[[net_driver $feed] getMaster] getName] flavour
+  set buffer [insert_buffer -buffer_cell BUFx12f$flavour -load_pins [get_pins $inst_name/clk] \
     -location [list $x $y] -buffer_name sram_clock -net_name sram_clock]
   set_dont_touch $buffer
-  puts [format "%s clock from %s, beside leaf %s" $inst_name [$feed getName] [$best getName]]
+  puts [format "%s clock from %s (%s), driver %.1f um away" $inst_name [$feed getName] $level $gap]
 }
 detailed_placement
 
