@@ -57,25 +57,35 @@ if {[llength $unannotated]} {
 
 # ARRIVALS
 # Insertion is the rising clock's arrival at a sink without the OCV derates, from an ideal edge at the
-# block's pin. all_registers -clock also returns pins that the clock reaches only through a mux input
-# that case analysis holds off, so each pin must show the clock among its own.
+# block's pin. A clock's sinks are its flops, its latches (the scan lockups) and the SRAM clock pins; a
+# clock gate passes the tree on to its registers. all_registers -clock also returns pins that the clock
+# reaches only through a mux input that case analysis holds off, so each pin must show the clock among
+# its own.
 unset_timing_derate
 
 proc sink_pins {clock} {
   set flops {}
+  set latches {}
   set macros {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[lsearch -exact [lmap reaching [get_property $pin clocks] {get_name $reaching}] $clock] < 0} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
-      lappend macros $pin
-    } else {
-      lappend flops $pin
+  foreach {kind pins} [list flop [all_registers -clock $clock -edge_triggered -clock_pins] \
+      latch [all_registers -clock $clock -level_sensitive -clock_pins]] {
+    foreach pin $pins {
+      if {[lsearch -exact [lmap reaching [get_property $pin clocks] {get_name $reaching}] $clock] < 0} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+        lappend macros $pin
+      } elseif {[string match ICG* [get_property $cell ref_name]]} {
+        continue
+      } elseif {$kind eq "flop"} {
+        lappend flops $pin
+      } else {
+        lappend latches $pin
+      }
     }
   }
-  list $flops $macros
+  list $flops $latches $macros
 }
 
 proc group_of {pin} {
@@ -103,7 +113,8 @@ foreach clock $clocks {
     miss "$mode $corner: the SDC defines no clock $clock"
     continue
   }
-  lassign [sink_pins $clock] flops macros
+  lassign [sink_pins $clock] flops latches macros
+  summary $clock sinks [concat $flops $latches $macros]
   summary $clock flops $flops
 
   # The core and scan clocks run through both levels, so the split shows what each level's tree adds.
@@ -112,6 +123,9 @@ foreach clock $clocks {
     set port_flops [lmap pin $flops { expr {[group_of $pin] eq "ports" ? $pin : [continue]} }]
     summary $clock top-flops $top_flops
     summary $clock port-flops $port_flops
+  }
+  if {[llength $latches]} {
+    summary $clock latches $latches
   }
   if {[llength $macros]} {
     summary $clock sram-clocks $macros

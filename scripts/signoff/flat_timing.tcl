@@ -138,8 +138,8 @@ proc tree_items {clock sinks group insertion_limit skew_limit} {
   foreach sink $sinks {
     dict incr counts [lindex $sink 0]
   }
-  set kinds [join [lmap kind {flop latch sram} {
-    expr {[dict get $counts $kind] ? "[dict get $counts $kind] ${kind}s" : [continue]}
+  set kinds [join [lmap {kind plural} {flop flops latch latches sram "SRAM clock pins"} {
+    expr {[dict get $counts $kind] ? "[dict get $counts $kind] $plural" : [continue]}
   }] ", "]
   set sorted [lsort -real -index 0 [arrivals [lmap sink $sinks { lindex $sink 1 }]]]
   lassign [lindex $sorted 0] early early_pin
