@@ -405,12 +405,13 @@ Clocking
 
 ``clk_core`` has one tree from its pin at the inner corner of the notch, through the scan mux at its
 root, to the top's flops, the 24 SRAMs and the ``clk_core`` pins of the eight ports, with 600 ps of
-insertion to every core flop in the hierarchy and 100 ps of skew. SRAM clock pins hang on the register
-tree. Each ``clk_chN`` enters at its port's channel edge and goes through a scan mux inside the port to a
+insertion to every sink in the hierarchy and 100 ps of skew. SRAM clock pins hang on the register
+tree, each behind a buffer of its own at the level of the register leaves' drivers. Each ``clk_chN`` enters at its port's channel edge and goes through a scan mux inside the port to a
 local tree (350 ps, 80 ps). ``pclk`` serves the register block.
 
 The 600 ps and 350 ps are upper bounds on insertion, and the skews are upper bounds on the spread of
-arrivals at the flops of one clock, both at SS and FF. Inside the port both trees run on M4 and M5
+arrivals at the sinks of one clock, both at SS and FF. A tree's sinks are every flop and latch that it
+clocks and every SRAM clock pin on it; a clock gate passes the tree on to its registers. Inside the port both trees run on M4 and M5
 (``MIN_CLK_ROUTING_LAYER``), where the tree builder gives the upper levels its non-default rule of
 double spacing. Each tree is about 180 ps deep in the port, so the top delivers ``clk_core`` to the
 ports' pins with the insertion that their timing views give, and the rest of the 600 ps stays for the
