@@ -18,16 +18,16 @@ channel_port,wire_length_um,94715.5
 honolulu_tme,bench_host_accept_per_kcycle,999
 honolulu_tme,bench_swap_cycles,4447
 honolulu_tme,bench_workload_mixed_end_ns,27076
-honolulu_tme,cell_area_um2,9217.87
+honolulu_tme,cell_area_um2,9051.64
 honolulu_tme,core_area_um2,191602
 honolulu_tme,die_area_um2,193600
 honolulu_tme,excepted_endpoints,6209
 honolulu_tme,exceptions,25
-honolulu_tme,hold_slack_ns,0.010961
+honolulu_tme,hold_slack_ns,0.011079
 honolulu_tme,max_delays_ns,12.191
 honolulu_tme,period_ns,0.941
-honolulu_tme,power_mw,195.234
-honolulu_tme,setup_slack_ns,0.022236
+honolulu_tme,power_mw,195.203
+honolulu_tme,setup_slack_ns,0.021969
 honolulu_tme,synth_cells,42425
 honolulu_tme,timed_endpoints,58225
-honolulu_tme,wire_length_um,1.53057e+06
+honolulu_tme,wire_length_um,1.49549e+06
