@@ -79,3 +79,9 @@ route-port-10,2026-12-27,a5f63a8,channel_port,GDS,,,,,,,11694,fresh clone built 
 route-top-15,2026-12-27,a5f63a8,honolulu_tme,GDS,,,,,,,67716,fresh clone built by make signoff for release 1.4; from the RTL
 signoff-port-11,2026-12-27,a5f63a8,channel_port,signoff,22.1,0.0,8.0,,0,2461.4,11694,SIGNOFF PASS (27 passed); --record; 8 threads; make signoff in a fresh clone (103 minutes in all); release 1.4; power 2.396 mW at SS; hold buffers 770 (62.3 um2); mutants 29 of 30 and 20 of 20 (survivor 11); placed utilization 58.5%
 signoff-top-13,2026-12-27,a5f63a8,honolulu_tme,signoff,22.2,0.0,11.0,,0,9217.9,67716,SIGNOFF PASS (29 passed); --record; 8 threads; make signoff in a fresh clone; release 1.4; power 195.23 mW at SS; hold buffers 4555 (289.5 um2); flat setup +17.7 ps and hold +7.9 ps; earliest core_* 36.8 ps at FF; mutants 28 of 30 and 18 of 20 (survivors 1; 2; 98; 107); every own step passed
+rebuild-top-r14,2026-12-27,a084bef,honolulu_tme,GDS,29.0,0.0,11.1,,0,,,the release 1.4 layout built again (layout inputs of a5f63a8); 8 threads; slack and DRC from the flow's own report; own clock-tree check on its sign-off netlists and parasitics (--only parasitics): every clk_core sink at SS 600.4 ps and skew 117.2 ps (MISS); FF 400.6 ps and 71.8 ps
+trial-top-sram-feed,2026-12-27,d82e0a2,honolulu_tme,GDS,30.4,0.0,11.1,,0,,,from the placement of rebuild-top-r14 with the SRAM clock buffers fed by SRAM_FEED_REACH 100 (BUFx12f); the port unchanged; 8 threads; slack and DRC from the flow's own report; 435 hold buffers in the route ECO; own clock-tree check (--only parasitics): every clk_core sink at SS 566.1 ps and skew 85.2 ps; FF 380.8 ps and 53.7 ps
+route-port-11,2026-12-27,ada5440,channel_port,GDS,,,,,,,11694,fresh clone built by make signoff for release 1.5; from the RTL; the layout of route-port-10 again
+route-top-16,2026-12-27,ada5440,honolulu_tme,GDS,,,,,,,67002,fresh clone built by make signoff for release 1.5; from the RTL; SRAM clock buffers fed by SRAM_FEED_REACH 100 (BUFx12f)
+signoff-port-12,2026-12-27,ada5440,channel_port,signoff,22.1,0.0,8.0,,0,2461.4,11694,SIGNOFF PASS (26 passed; lock not applicable: no lock files beside the clone); --record; 8 threads; make signoff in a fresh clone (82 minutes in all); release 1.5; power 2.396 mW at SS; hold buffers 770 (62.3 um2); mutants 30 of 30 and 20 of 20; placed utilization 58.5%
+signoff-top-14,2026-12-27,ada5440,honolulu_tme,signoff,22.0,0.0,11.1,,0,9051.6,67002,SIGNOFF PASS (28 passed; lock not applicable: no lock files beside the clone); --record; 8 threads; make signoff in a fresh clone; release 1.5; power 195.20 mW at SS; hold buffers 4279 (264.8 um2); flat setup +17.4 ps and hold +7.9 ps; earliest core_* 36.4 ps at FF; clk_core over every sink 566.1 ps and 85.2 ps at SS and 380.8 ps and 53.7 ps at FF; mutants 29 of 30 and 19 of 20 (survivors 2; 107); every own step passed
