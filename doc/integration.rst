@@ -5,21 +5,25 @@ Honolulu-TME integration notes
 left to the CXL controller, eight hardened ``channel_port`` blocks inside it and 24 SRAMs. The pins,
 registers and ordering rules are in the Honolulu-TME interface, and the floorplan, clocking and sizes
 in the Honolulu-TME plan. These notes give what the chip needs to place, route, balance and test the
-block. Every figure comes from the release run of release 1.4, ``make signoff`` in a fresh clone of
-commit a5f63a8 (runs signoff-port-11 and signoff-top-13), and from ``make clock-insertion`` on its build, unless it names another run.
+block. Every figure comes from the release run of release 1.5, ``make signoff`` in a fresh clone of
+commit ada5440 (runs signoff-port-12 and signoff-top-14), and from ``make clock-insertion`` on its build, unless it names another run.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 builds both levels again from the RTL. The pins, the registers and the outline are those of
-release 1.3. Inside each port the request FIFO holds 12 entries and the write-data and read-data FIFOs 5
-(they held 8 and 6), so the layout, the netlists and the timing views are new. For the chip:
+Release 1.5 builds both levels again from the RTL of release 1.4, with one change to the top's clock
+tree at its SRAMs. The pins, the registers, the outline, the port's layout and its timing views are those
+of release 1.4. For the chip:
+
+* every sink of ``clk_core``, the SRAM clock pins included, sees at most 566.1 ps of insertion at SS,
+  within 85.2 ps of the others (Clocks, below); in release 1.4 the SRAM clock pins reached 600.4 ps.
+
+What release 1.4 brought stands:
 
 * with all host demand on the four ports of one tier and swaps back to back, the block accepts 999
   host requests per 1,000 cycles, where release 1.3 accepted 985 to 986;
 * ``LOST_N`` can count up to 12 demand requests that a port held when its channel reset started, where
-  it could count 8;
-* the ``clk_core`` arrival at the SRAM clock pins reaches 600.4 ps at SS (Clocks, below).
+  it could count 8.
 
 What release 1.3 brought stands:
 
@@ -88,7 +92,7 @@ has a rectangular outline.
 Pins
 ----
 
-The pins by interface, from the LEF of release 1.1, with the L as the outline. Releases 1.3 and 1.4
+The pins by interface, from the LEF of release 1.1, with the L as the outline. Releases 1.3 to 1.5
 place their pins with the same script, and the table was not written again from their LEFs. Spans run along the edge, x on the
 south and north edges and y on the west and east edges. The host pins, ``clk_core`` and ``rst_core_n``
 stop 0.1 um short of the notch's edges, because the top's router keeps the notch as an obstruction
@@ -96,7 +100,7 @@ and a pin that ended on it would break the end-of-line spacing. The chip's wire 
 reach 0.1 um inside the outline.
 
 .. The table below is the output of make pin-table (scripts/pin_table.py) on the hand-off LEF that make
-   views wrote in the release run of commit 6bf3656. It was not written again for releases 1.3 and 1.4, whose
+   views wrote in the release run of commit 6bf3656. It was not written again for releases 1.3 to 1.5, whose
    pin script and top ports are those of that release; that the pins stand where they stood was not
    checked.
 
@@ -288,12 +292,14 @@ Clocks
 ------
 
 The clocks are asynchronous to each other, and every crossing between them is synchronized inside the
-block. ``clk_core`` enters on the notch's inner edge and reaches every core flop of the hierarchy,
+block. ``clk_core`` enters on the notch's inner edge and reaches every core flop and SRAM of the hierarchy,
 each ``clk_chN`` enters beside its channel's pins and has a tree inside its port, and ``pclk`` serves
 the register block alone. In shift, ``scan_clk`` reaches every flop through the root muxes.
 
-The insertion delays below are the rising clock's arrival at the block's flops, from an ideal edge at
-the pin driven by a BUFx4, with propagated trees and without the OCV derates. They were read flat
+The insertion delays below are the rising clock's arrival at the sinks of its tree, from an ideal edge
+at the pin driven by a BUFx4, with propagated trees and without the OCV derates. A tree's sinks are
+its flops, its latches (the scan lockups) and the SRAM clock pins on it; a clock gate passes the tree
+on to its registers. They were read flat
 across both levels (``make clock-insertion``, ``scripts/signoff/clock_insertion.tcl``), on the
 sign-off netlists and the SPEF of each corner of the release run, one session for each mode and corner.
 Figures are in ps.
@@ -306,96 +312,107 @@ Figures are in ps.
      - Sinks
      - SS earliest, mean, latest
      - FF earliest, mean, latest
-   * - ``clk_core``, every flop
+   * - ``clk_core``, every sink
      - func
-     - 33,683
-     - 485.3, 510.2, 568.4
-     - 331.5, 346.9, 379.0
+     - 33,774
+     - 480.9, 509.1, 566.1
+     - 327.1, 346.4, 380.8
    * - ``clk_core``, the top's flops
      - func
      - 10,995
-     - 485.3, 506.8, 568.4
-     - 331.5, 345.3, 379.0
+     - 484.5, 505.4, 566.1
+     - 331.0, 344.5, 380.8
    * - ``clk_core``, the ports' flops
      - func
      - 22,688
-     - 501.0, 511.8, 526.4
-     - 335.7, 347.7, 360.0
+     - 500.0, 511.0, 523.5
+     - 336.5, 347.4, 357.6
+   * - ``clk_core``, scan lockup latches
+     - func
+     - 67
+     - 480.9, 501.2, 514.0
+     - 327.1, 341.3, 355.4
    * - ``clk_core``, SRAM clock pins
      - func
      - 24
-     - 522.8, 548.8, 600.4
-     - 343.3, 365.9, 400.6
-   * - ``pclk``
+     - 482.1, 510.8, 545.2
+     - 333.1, 352.0, 373.8
+   * - ``pclk``, every sink
      - func
-     - 90
-     - 196.2, 199.3, 200.6
-     - 126.4, 129.3, 131.3
-   * - ``clk_ch0``
+     - 93
+     - 189.7, 198.7, 200.4
+     - 123.4, 129.6, 131.9
+   * - ``clk_ch0``, every sink
      - func
-     - 2,020
-     - 228.5, 233.0, 236.6
-     - 142.0, 145.2, 148.4
-   * - ``clk_ch1``
+     - 2,024
+     - 221.2, 231.2, 234.8
+     - 136.5, 144.1, 147.3
+   * - ``clk_ch1``, every sink
      - func
-     - 2,020
-     - 229.4, 233.9, 237.5
-     - 140.8, 144.1, 147.2
-   * - ``clk_ch2``
+     - 2,024
+     - 224.6, 234.7, 238.2
+     - 137.2, 144.8, 148.0
+   * - ``clk_ch2``, every sink
      - func
-     - 2,020
-     - 228.4, 233.0, 236.5
-     - 140.6, 143.9, 147.0
-   * - ``clk_ch3``
+     - 2,024
+     - 221.9, 231.9, 235.4
+     - 135.6, 143.2, 146.3
+   * - ``clk_ch3``, every sink
      - func
-     - 2,020
-     - 233.5, 238.1, 241.6
-     - 143.1, 146.4, 149.5
-   * - ``clk_ch4``
+     - 2,024
+     - 221.9, 232.0, 235.5
+     - 134.9, 142.4, 145.6
+   * - ``clk_ch4``, every sink
      - func
-     - 2,020
-     - 189.2, 193.7, 197.3
-     - 117.1, 120.3, 123.5
-   * - ``clk_ch5``
+     - 2,024
+     - 183.7, 193.7, 197.3
+     - 112.8, 120.3, 123.5
+   * - ``clk_ch5``, every sink
      - func
-     - 2,020
-     - 189.5, 194.0, 197.6
-     - 117.3, 120.5, 123.7
-   * - ``clk_ch6``
+     - 2,024
+     - 184.2, 194.3, 197.8
+     - 113.0, 120.6, 123.8
+   * - ``clk_ch6``, every sink
      - func
-     - 2,020
-     - 189.4, 193.9, 197.5
-     - 117.2, 120.5, 123.6
-   * - ``clk_ch7``
+     - 2,024
+     - 183.8, 193.8, 197.4
+     - 112.8, 120.4, 123.6
+   * - ``clk_ch7``, every sink
      - func
-     - 2,020
-     - 189.3, 193.9, 197.4
-     - 117.1, 120.4, 123.6
-   * - ``scan_clk``, every flop
+     - 2,024
+     - 183.9, 193.9, 197.5
+     - 112.8, 120.4, 123.6
+   * - ``scan_clk``, every sink
      - shift
-     - 49,933
-     - 384.0, 434.4, 467.1
-     - 224.7, 283.9, 302.8
+     - 50,059
+     - 378.9, 432.9, 464.2
+     - 222.0, 282.7, 303.6
    * - ``scan_clk``, the top's flops
      - shift
      - 11,085
-     - 384.0, 405.5, 467.1
-     - 224.7, 268.8, 302.8
+     - 382.6, 403.4, 464.2
+     - 225.0, 267.1, 303.6
    * - ``scan_clk``, the ports' flops
      - shift
      - 38,848
-     - 427.9, 442.6, 459.9
-     - 276.8, 288.3, 301.8
+     - 425.2, 441.4, 458.8
+     - 274.9, 287.2, 298.5
+   * - ``scan_clk``, scan lockup latches
+     - shift
+     - 102
+     - 378.9, 419.4, 449.4
+     - 222.0, 273.6, 290.7
    * - ``scan_clk``, SRAM clock pins
      - shift
      - 24
-     - 421.5, 447.5, 499.1
-     - 267.0, 289.6, 324.4
+     - 380.2, 408.9, 443.2
+     - 255.9, 274.8, 296.6
 
 The ``clk_core`` and ``clk_chN`` figures agree with the own clock-tree check of the same run, which
-judges the flops. The SRAM clock pins come after the latest flop, up to 600.4 ps at SS, which is 0.4 ps
-past the 600 ps insertion of the requirements if an SRAM pin counts as a sink of the tree; setup and hold
-at every SRAM pin are signed off at SS and FF. Each
+judges every sink against the requirements' 600 ps and 100 ps, and 350 ps and 80 ps. The SRAM clock
+pins lie inside the spread of the flops; the latest ``clk_core`` sinks are the registers that launch
+the ports' ``core_*`` inputs, which the tree clocks two buffers late (Honolulu-TME plan, Core-side
+budget), and the earliest a scan lockup latch. Each
 session warns that the parasitics of 8 nets of the port's SPEF, the clock-tree leaves
 ``clknet_leaf_0__017302_`` to ``clknet_leaf_7__017302_``, are summed from several entries. In release
 1.1 these were the top's leaves that drive a port's clock pins, whose wire lies partly in each level's
@@ -461,7 +478,7 @@ buffer at its pin and most hold buffers went; which of the old layout's paths it
 not known.
 
 The views of release 1.3 gave 940.996 ps at SS again, 728.2 ps typical and 523.7 ps at FF, and those of
-release 1.4 give 940.996 ps, 664.9 ps and 484.2 ps, so at SS the writer's own estimate lies above the
+releases 1.4 and 1.5 (the same port layout) give 940.996 ps, 664.9 ps and 484.2 ps, so at SS the writer's own estimate lies above the
 period once more, and the top's minimum-period item passes by 4 fs. Which of the port's paths the
 estimate comes from was not traced. Whatever the view states,
 the chip may rely on the port's sign-off: every path of the port
@@ -549,19 +566,19 @@ delays, so glitch power is left out).
      - Run
    * - one ``channel_port``
      - 2.396
-     - signoff-port-11
+     - signoff-port-12
    * - the eight ports, each at its own run's figure
      - 19.17
-     - signoff-top-13
+     - signoff-top-14
    * - the top's standard cells
-     - 22.04
-     - signoff-top-13
+     - 22.01
+     - signoff-top-14
    * - the 24 SRAMs
      - 154.03
-     - signoff-top-13
+     - signoff-top-14
    * - whole block
-     - 195.23
-     - signoff-top-13
+     - 195.20
+     - signoff-top-14
 
 The SRAM figure is the report's macro power less the ports. It is the sum of the 72.03 mW that the
 fakerams' Liberty gives, a typical view only, and 82.0 mW, which equals the specification's per-macro
@@ -569,8 +586,8 @@ figures (3 mW for a 256x128, 5 mW for a 256x256, 2 mW for a 256x64) that sign-of
 instance. The SRAM power therefore counts both, is an estimate, and so are the block's total and the IR
 drop.
 
-The worst static IR drop is 1.14% at the top, on VSS (limit 2%), and 0.23% in the port, on VSS (limit
-1%), 1.37% in all against the 3% of each rail. The plan shares out the budget between the levels
+The worst static IR drop is 1.12% at the top, on VDD (limit 2%), and 0.23% in the port, on VSS (limit
+1%), 1.35% in all against the 3% of each rail. The plan shares out the budget between the levels
 (Honolulu-TME plan, Floorplan and power).
 
 Estimates and open items
@@ -582,16 +599,16 @@ These figures rest on the fakeram views, which have a typical corner only, and a
 * the SRAM power, and with it the block's power;
 * the IR drop, which takes that power.
 
-Open at release 1.4:
+Open at release 1.5:
 
 * the insertion figures leave out OCV;
-* the ``clk_core`` arrival at the SRAM clock pins reaches 600.4 ps at SS, and the skew from the earliest
-  flop to the latest SRAM pin is 115.1 ps;
-* the block's worst hold slack at FF is 11.0 ps at sign-off and 7.9 ps in the flat session, inside a
+* the ``clk_core`` tree keeps 33.9 ps under its 600 ps of insertion and 14.8 ps under its 100 ps of
+  skew at SS, over every sink;
+* the block's worst hold slack at FF is 11.1 ps at sign-off and 7.9 ps in the flat session, inside a
   port's scan chain; the host inputs keep a minimum delay of 0 against the mean ``clk_core`` arrival;
-* the worst flat setup slack is +17.7 ps at SS, on ``host_req_addr[33]`` into the front end's skid
+* the worst flat setup slack is +17.4 ps at SS, on ``host_req_addr[39]`` into the front end's skid
   register;
-* the ports' ``core_*`` promise holds with 6.8 ps to spare at the earliest copy at FF (36.8 ps against
+* the ports' ``core_*`` promise holds with 6.4 ps to spare at the earliest copy at FF (36.4 ps against
   30 ps), kept by the views' hold floor and the top's repair, not by a margin of the layout;
 * the items that the README lists as not done or not checked, among them the drc deck run on 388 of the
   top's 1,936 windows, the shift simulation without cell delays, the top's optimistic setup view of the

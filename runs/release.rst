@@ -1,6 +1,152 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 builds both levels from the RTL of release 1.4 again, with the top's SRAM clock buffers fed
+by ``SRAM_FEED_REACH`` (d82e0a2) and the own clock-tree check judging every sink of a tree (b787715).
+Its figures come from one run of ``make signoff SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh
+clone of ada5440 with an empty build folder, and from the release bars that followed on that build.
+What changed is in the run record SRAM clock pins on the core tree.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+     - Result
+   * - synthesis, both levels to GDS and the port's views
+     - 8
+     - 4 minutes
+     - port 11,694 cells, top 67,002; the port's layout that of release 1.4
+   * - ``signoff run`` on ``channel_port``, ``--record``
+     - 8
+     - 16 minutes (its ir check ended at 938 s)
+     - ``SIGNOFF PASS channel_port: 26 passed``
+   * - ``signoff run`` on ``honolulu_tme``, ``--record``
+     - 8
+     - 52 minutes (its drc check ended at 3,091 s)
+     - ``SIGNOFF PASS honolulu_tme: 28 passed``
+   * - own checks, floorplan and scan checks, scan simulations, cut proofs, mutant proofs, protocol
+       cases, port-pin bench and reset proofs, each with its bad case
+     - 2 to 4
+     - 10 minutes
+     - every step passed
+   * - whole ``make signoff``
+     - 8
+     - 82 minutes (18:10 to 19:33)
+     - ``ALL SIGN-OFF STEPS PASSED``
+
+The clone stood where no lock files lay beside it, so both runs gave ``N/A lock there is no
+../shared/lock, so nothing was compared``; the release bars below compared the lock. The own
+clock-tree check of the run:
+
+.. code-block:: text
+
+   ok   SS clk_core insertion to every clk_core sink: 566.1 ps at u_transport.stage5_request[625]$_DFFE_PP_/CLK, over 33774 sinks (33683 flops, 67 latches, 24 SRAM clock pins) (at most 600)
+   ok   SS clk_core skew over every clk_core sink: 85.2 ps, 480.9 at scan_lockup_28_0/CLK to 566.1 (at most 100)
+   ok   FF clk_core insertion to every clk_core sink: 380.8 ps at u_transport.stage5_request[399]$_DFFE_PP_/CLK, over 33774 sinks (33683 flops, 67 latches, 24 SRAM clock pins) (at most 600)
+   ok   FF clk_core skew over every clk_core sink: 53.7 ps, 327.1 at scan_lockup_24_0/CLK to 380.8 (at most 100)
+
+Every ``clk_chN`` tree passed at SS and FF, at most 238.2 ps and 13.6 ps at SS. Hold buffers: port
+770 (2.53% of its cell area), top 4,279 (2.93%), against 10%. The clock-tree bad case failed as it
+must: ``MISS SS clk_core insertion to every clk_core sink: 1266.1 ps``.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run signoff/NAME.toml --release`` then ran on 9708cb9 on the same build, the top's with 8
+threads beside the port's with 3, each with its own ``--out``, and ``.ci/run`` beside them on 4 more
+from the second minute. The port's took 34 minutes and the top's 49, its drc check ending at 2,942 s.
+9708cb9 holds the sources of ada5440 and the new ``runs/signoff.csv``. The lines that they printed,
+without their notes:
+
+.. code-block:: text
+
+   signoff 1.6d: channel_port (block, asap7); logs in /var/cache/tme/rel_build/signoff/release-channel_port
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   macros       the layout holds no macro
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 8 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    7 of 7 items passed, 17 s
+   PASS  design       14 of 14 items passed, 25 s
+   PASS  lvs          7 of 7 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 117 s
+   PASS  routing      6 of 6 items passed, 135 s
+   PASS  rtl          5 of 5 items passed, 136 s
+   PASS  equiv        5 of 5 items passed, 390 s
+   PASS  crossings    8 of 8 items passed, 760 s
+   PASS  coverage     3 of 3 items passed, 836 s
+   PASS  electrical   13 of 13 items passed, 1015 s
+   PASS  parasitics   3 of 3 items passed, 1015 s
+   PASS  corners      11 of 11 items passed, 1015 s
+   PASS  slack        36 of 36 items passed, 1016 s
+   PASS  bench        16 of 16 items passed, 1044 s
+   PASS  power        5 of 5 items passed, 1218 s
+   PASS  ir           2 of 2 items passed, 1420 s
+   PASS  clocks       13 of 13 items passed, 1421 s
+   PASS  constrained  19 of 19 items passed, 1421 s
+   PASS  exceptions   3 of 3 items passed, 1421 s
+   PASS  sdc          22 of 22 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 1670 s
+   PASS  gatesim      22 of 22 items passed, 2010 s
+   PASS  mutants      2 of 2 items passed, 2046 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS channel_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. code-block:: text
+
+   signoff 1.6d: honolulu_tme (block, asap7); logs in /var/cache/tme/rel_build/signoff/release-honolulu_tme
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  grid         7 of 7 items passed, 88 s
+   PASS  crossings    9 of 9 items passed, 110 s
+   PASS  bench        25 of 25 items passed, 275 s
+   PASS  equiv        6 of 6 items passed, 275 s
+   PASS  coverage     3 of 3 items passed, 354 s
+   PASS  lvs          7 of 7 items passed, 461 s
+   PASS  rtl          6 of 6 items passed, 546 s
+   PASS  parasitics   3 of 3 items passed, 666 s
+   PASS  electrical   13 of 13 items passed, 667 s
+   PASS  slack        42 of 42 items passed, 670 s
+   PASS  corners      11 of 11 items passed, 671 s
+   PASS  macros       19 of 19 items passed, 682 s
+   PASS  power        13 of 13 items passed, 694 s
+   PASS  routing      6 of 6 items passed, 1046 s
+   PASS  ir           2 of 2 items passed, 1057 s
+   PASS  gatesim      24 of 24 items passed, 1311 s
+   PASS  mutants      2 of 2 items passed, 2741 s
+   PASS  clocks       13 of 13 items passed, 2910 s
+   PASS  exceptions   3 of 3 items passed, 2911 s
+   PASS  constrained  19 of 19 items passed, 2918 s
+   PASS  sdc          30 of 30 items passed, 2922 s
+   PASS  drc          3 of 3 items passed, 2942 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS honolulu_tme: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The mutant checks of both bars drew the survivors of the release run: none at the port, 2 and 107 at
+the top.
+
 Release 1.4
 -----------
 
