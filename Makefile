@@ -328,4 +328,5 @@ ci: bench coverage mutants synth place-port abstract-port check-placed-port chec
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
 	prove-shift-cuts-bad prove-func-cuts prove-func-cuts-bad scan-sim-port scan-sim-bad scan-length-bad \
 	prove-mutants prove-mutants-bad bench-cases-bad bench-port-pins bench-port-pins-bad prove-reset-one-edge \
-	prove-reset-one-edge-bad prove-reset-arrival-bounded prove-reset-arrival-bad
+	prove-reset-one-edge-bad prove-reset-arrival-bounded prove-reset-arrival-bad own-four-state own-four-state-bad \
+	own-four-state-registers-bad

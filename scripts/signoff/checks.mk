@@ -70,7 +70,7 @@ session_failed = { echo "session failed, see $(1):"; tail -n 20 $(1); }
 own-checks: own-flat-timing own-clock-trees own-hold-buffers own-slvt own-unloaded own-port-floorplan own-four-state \
 	own-four-state-netlist own-latency own-clock-slew
 own-checks-bad: own-flat-timing-bad own-core-budget-bad own-clock-trees-bad own-hold-buffers-bad own-slvt-bad own-unloaded-bad own-port-floorplan-bad \
-	own-four-state-bad own-four-state-netlist-bad own-latency-bad own-clock-slew-bad
+	own-four-state-bad own-four-state-registers-bad own-four-state-netlist-bad own-latency-bad own-clock-slew-bad
 
 # FLAT TIMING AND CLOCK TREES
 # One session for each mode and corner, on the top's netlist with the port's netlist in every copy.
@@ -243,7 +243,7 @@ endef
 
 bench_passed = tail -n 1 $(1)/run.log | grep -qx "BENCH PASS"
 
-.PHONY: own-four-state own-latency own-four-state-bad own-latency-bad
+.PHONY: own-four-state own-latency own-four-state-bad own-four-state-registers-bad own-latency-bad
 own-four-state:
 	$(call top_simulation,control,$(CHECKS_OUT)/sim/control)
 	@$(call bench_passed,$(CHECKS_OUT)/sim/control)
@@ -256,6 +256,12 @@ own-four-state-bad:
 	$(call top_simulation,control,$(CHECKS_OUT)/bad/four_state,tests/cases/four_state_bad/front_end.patch)
 	@! $(call bench_passed,$(CHECKS_OUT)/bad/four_state)
 	@grep -q '^MISS' $(CHECKS_OUT)/bad/four_state/result.txt
+
+# A sample-merge register that keeps its unknown start through the reset gives SMP_DROP an unknown count.
+own-four-state-registers-bad:
+	$(call top_simulation,control,$(CHECKS_OUT)/bad/four_state_registers,tests/cases/mutant_clash_reset/tracker_sample_merge.patch)
+	@! $(call bench_passed,$(CHECKS_OUT)/bad/four_state_registers)
+	@grep -q '^MISS SMP_DROP ' $(CHECKS_OUT)/bad/four_state_registers/result.txt
 
 own-latency-bad:
 	$(call top_simulation,latency,$(CHECKS_OUT)/bad/latency,tests/cases/latency_bad/transport.patch)

@@ -343,7 +343,8 @@ module top_bench;
     host_req_valid = 1'b0;
   endtask
 
-  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data);
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
     @(posedge pclk);
     apb_psel <= 1'b1;
     apb_pwrite <= write;
@@ -355,8 +356,54 @@ module top_bench;
     do begin
       @(posedge pclk);
     end while (apb_pready !== 1'b1);
+    read_data = apb_prdata;
+    error = apb_pslverr;
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic        error;
+    apb_transfer(write, address, data, read_data, error);
+  endtask
+
+  // REGISTER RESET VALUES
+  // Every register is read once after the first reset, before any traffic. A register whose flops, or
+  // the flops feeding it, keep their unknown start through the reset reads as unknown here.
+  localparam int REGISTERS = 23;
+  logic [11:0] register_address [REGISTERS];
+  logic [31:0] register_reset [REGISTERS];
+  string       register_names [REGISTERS];
+  int          register_misses = 0;
+
+  initial begin
+    register_names[0:14] = '{"ID", "CTRL", "STATUS", "EPOCH_LEN", "HOT_THRESH", "SWAP_MIN", "MIN_GAIN",
+                             "SWAP_COUNT", "REFUSE_COUNT", "SMP_DROP", "SWAP_CYCLES", "SWAP_MAX", "TBL_ADDR",
+                             "TBL_DATA", "TBL_CMD"};
+    register_reset[0:14] = '{32'h544d4501, 32'd0, 32'd0, 32'd64, 32'd8, 32'd16, 32'd4, 32'd0, 32'd0, 32'd0,
+                             32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    for (int i = 0; i < 15; i++) begin
+      register_address[i] = 12'(4 * i);
+    end
+    for (int n = 0; n < 8; n++) begin
+      register_names[15 + n] = $sformatf("LOST_%0d", n);
+      register_reset[15 + n] = 32'd0;
+      register_address[15 + n] = 12'h040 + 12'(4 * n);
+    end
+  end
+
+  task automatic read_reset_values();
+    logic [31:0] value;
+    logic        error;
+    for (int i = 0; i < REGISTERS; i++) begin
+      apb_transfer(1'b0, register_address[i], 32'd0, value, error);
+      if (error !== 1'b0 || value !== register_reset[i]) begin
+        $display("MISS %s (0x%03h) reads %h with apb_pslverr %b after reset, reset value %h", register_names[i],
+                 register_address[i], value, error, register_reset[i]);
+        register_misses++;
+      end
+    end
   endtask
 
   // The port of line j of a unit at home is {unit[23], j[1:0]}, so units and lines are chosen to visit
@@ -397,6 +444,7 @@ module top_bench;
     end
 
     if (test == "control") begin
+      read_reset_values();
       fork
         begin
           for (int i = 0; i < 64; i++) begin
@@ -421,11 +469,16 @@ module top_bench;
       $display("%s %0d of %0d control outputs and %0d of 32 scan outputs unknown before the first clock edge (four-state start)",
                unknown_at_start + scan_unknown_at_start > 0 ? "ok  " : "MISS", unknown_at_start, CONTROLS - 1,
                scan_unknown_at_start);
-      if (unknown_samples == 0 && unknown_at_start + scan_unknown_at_start > 0) begin
+      $display("%s %0d of %0d registers read their reset values after the first reset", register_misses == 0 ? "ok  " : "MISS",
+               REGISTERS - register_misses, REGISTERS);
+      if (unknown_samples == 0) begin
         $display("ok   no control output unknown after reset");
-        $display("BENCH PASS");
       end else begin
         $display("MISS %0d unknown samples of control outputs after reset", unknown_samples);
+      end
+      if (unknown_samples == 0 && unknown_at_start + scan_unknown_at_start > 0 && register_misses == 0) begin
+        $display("BENCH PASS");
+      end else begin
         $display("BENCH FAIL");
       end
     end else begin
