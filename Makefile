@@ -77,10 +77,9 @@ PROTOCOL_PROOF_CASES := staging_reuse_bad:prove-case-m2 landing_bad:prove-case-m
 	offer_mark_bad:prove-case-m7
 CASE ?= $(sort $(foreach case,$(PROTOCOL_CASES) $(PROTOCOL_PROOF_CASES),$(firstword $(subst :, ,$(case)))))
 
-.PHONY: bench-cases-bad
-bench-cases-bad:
-	@failed=""; \
-	for case in $(foreach name,$(CASE),$(filter $(name):%,$(PROTOCOL_CASES))); do \
+# $(1) NAME:RUN pairs, each run on a copy of the RTL with the patches of tests/cases/NAME
+define run_bench_cases
+for case in $(1); do \
 	  name=$${case%%:*}; run=$${case#*:}; dir=$(BUILD)/cases/$$name; \
 	  rm -rf $$dir && mkdir -p $$dir/rtl && cp -r rtl/. $$dir/rtl/; \
 	  for patch in tests/cases/$$name/*.patch; do patch -s -d $$dir -p1 < $$patch || exit 1; done; \
@@ -91,13 +90,30 @@ bench-cases-bad:
 	  else \
 	    echo "$$name +test=$$run: no BENCH FAIL, see $$dir/run.log"; failed="$$failed $$name"; \
 	  fi; \
-	done; \
+	done
+endef
+
+.PHONY: bench-cases-bad
+bench-cases-bad:
+	@failed=""; \
+	$(call run_bench_cases,$(foreach name,$(CASE),$(filter $(name):%,$(PROTOCOL_CASES)))); \
 	for case in $(foreach name,$(CASE),$(filter $(name):%,$(PROTOCOL_PROOF_CASES))); do \
 	  echo "$${case%%:*}: $${case#*:}"; \
 	  $(MAKE) --no-print-directory $${case#*:} || failed="$$failed $${case%%:*}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "PROTOCOL CASES NOT CAUGHT:$$failed"; exit 1; fi; \
 	echo "PROTOCOL CASES CAUGHT: $(CASE)"
+
+# FAULTS FOR ONE RUN
+# One-line faults of the RTL that only one directed run of the testbench catches, each with that run.
+BENCH_FAULT_CASES := mutant_aged_credit:stall
+
+.PHONY: bench-faults-bad
+bench-faults-bad:
+	@failed=""; \
+	$(call run_bench_cases,$(BENCH_FAULT_CASES)); \
+	if [ -n "$$failed" ]; then echo "FAULT CASES NOT CAUGHT:$$failed"; exit 1; fi; \
+	echo "FAULT CASES CAUGHT: $(foreach case,$(BENCH_FAULT_CASES),$(firstword $(subst :, ,$(case))))"
 
 # COVERAGE
 # Lines and branches of the RTL that the testbench reaches, at least 90% at each level since RTL freeze.
@@ -176,7 +192,7 @@ endif
 SIGNOFF_STEPS := own-checks own-checks-bad check-floorplan-channel_port check-floorplan-honolulu_tme check-floorplan-bad \
 	scan-sim-port scan-sim-top scan-sim-bad scan-sim-top-bad scan-length-bad prove-shift-cuts \
 	prove-shift-cuts-top prove-shift-cuts-bad prove-shift-cuts-top-bad prove-func-cuts prove-func-cuts-top prove-func-cuts-bad \
-	prove-mutants prove-mutants-bad bench-cases-bad bench-port-pins bench-port-pins-bad prove-reset-one-edge \
+	prove-mutants prove-mutants-bad bench-cases-bad bench-faults-bad bench-port-pins bench-port-pins-bad prove-reset-one-edge \
 	prove-reset-one-edge-bad prove-reset-arrival-bounded prove-reset-arrival-bad
 
 define run_signoff_steps
@@ -327,6 +343,6 @@ prove-reset-arrival-bad:
 ci: bench coverage mutants synth place-port abstract-port check-placed-port check-placed-bad \
 	check-floorplan-channel_port check-floorplan-bad early-ci equiv-port-placed prove-shift-cuts \
 	prove-shift-cuts-bad prove-func-cuts prove-func-cuts-bad scan-sim-port scan-sim-bad scan-length-bad \
-	prove-mutants prove-mutants-bad bench-cases-bad bench-port-pins bench-port-pins-bad prove-reset-one-edge \
+	prove-mutants prove-mutants-bad bench-cases-bad bench-faults-bad bench-port-pins bench-port-pins-bad prove-reset-one-edge \
 	prove-reset-one-edge-bad prove-reset-arrival-bounded prove-reset-arrival-bad own-four-state own-four-state-bad \
 	own-four-state-registers-bad
