@@ -373,3 +373,110 @@ The mutant checks of ``.ci/run`` on 8c8ae60 (same draw) then caught 1 and 98 at 
 (survivors 2 and 107), port 30 of 30 and 20 of 20. Survivor 2 keeps the reasoning of release 1.3 and
 has no test. The release bars ran on 120e646, with the bench of a5f63a8, and judged the survivors of
 the release run.
+
+Faults outside the draw
+-----------------------
+
+Two one-line faults, neither in sign-off's draw, were reported to pass every test of CI at commit
+e034748. Each now has a test, and a patch in ``tests/cases`` on which that test must fail, in CI and in
+``make signoff``.
+
+.. code-block:: text
+
+   rtl/top/transport.sv:194, demand-issue branch of the credit logic
+     old: ok_mig_next[n] = (credit_spent[n] >= MIG_CREDITS) | (aged_kept[n] & (credit_spent[n] != 4'd0));
+     new: ok_mig_next[n] = (credit_spent[n] >= MIG_CREDITS) | (aged_kept[n] | (credit_spent[n] != 4'd0));
+   rtl/top/tracker_sample_merge.sv:35, reset branch
+     old: clash_count <= '0;
+     new: ;
+
+Credit of an aged pair
+~~~~~~~~~~~~~~~~~~~~~~
+
+An aged migration pair takes a port's next credit, which needs a credit to be there. The fault lets
+the pair go in the cycle after a demand request took the port's last credit. The port's 4-bit count
+then wraps to 15, the top sends about 15 requests more than the port's 12-entry FIFO holds, and
+requests reach the controller twice, out of order or not at all. The condition needs the pair to be
+aged, the demand to take the last credit, and the pair's other port to have a credit in the next
+cycle, which no run of the testbench reached: all twelve passed with the fault at seeds 1 to 8.
+
+``+test=stall`` now has a phase for it (``aged_pair_trials`` in ``tb/tb_top.sv``). During the run's
+swap it picks one lane and runs 24 trials on the lane's two ports:
+
+* both controllers stop taking requests, 32 host reads alternate between the two ports, and the
+  stream stops on a read to the port that led while the swap's pair of that lane ages (160 cycles);
+* each controller takes one request, timed from the clock edges so that one core edge lies between
+  the two, so the read at the head spends the leading port's first credit while the pair still waits
+  for the other port;
+* the other port is released first and the leading port 40 cycles later, so that more reads reach
+  the leading port while its FIFO is still full. A single request sent past the credits is absorbed
+  by the port's output register, and a first draft that released both ports together passed with the
+  fault.
+
+Every read must reach its controller within 2,000 cycles of its trial, and the swap must last through
+the 24 trials. The scoreboard's own checks usually fail first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of ``+test=stall``
+     - RTL
+     - With ``tests/cases/mutant_aged_credit/transport.patch``
+   * - Simulator, seeds 1 to 8
+     - BENCH PASS in each
+     - BENCH FAIL in each
+   * - Simulator, seeds 9 to 40
+     - BENCH PASS in each
+     - BENCH FAIL in each, with the RTL's assertions removed
+   * - Verilator, seeds 1 to 8
+     - BENCH PASS in each
+     - BENCH FAIL in each with the assertions removed; with them, ``a_credit_held`` stops each run
+   * - Simulated length
+     - 18.6 us, against 10.1 us before the phase
+     -
+
+The first error at seed 1 is ``BENCH ERROR 2578.622 ns: port 3: request 1827 arrived after request
+1845``. ``make bench-faults-bad`` runs the patched copy at seed 1 and requires ``BENCH FAIL``. The
+seeds 9 to 40 and the Verilator runs used the bench before its last edit, which added only the check
+that the swap lasts through the trials.
+
+The catch is not certain in each trial. A probe inside the top (not kept) showed 11 to 17 of the 24
+trials reaching the fault's condition at seeds 1 to 12, and the first corrupted trial came within
+trials 0 to 4 at every one of the 40 seeds. The rest miss because a port kept a spare credit after
+the fill or no offer of the swap waited in that lane, which the ports do not show. The edge timing
+takes equal credit-return latency on both ports. The fault's other effect, a pair that is not aged
+taking one of the two credits kept for demand, changes only timing and has no test.
+
+Reset of the clash count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clash_count`` holds the samples of a cycle in which more than one port sampled, and is zero in every
+state reached from reset: the redirect stage marks at most every second demand request, it sends one
+demand request a cycle, and every port reports its sample with the same latency, so two ports never
+sample in one cycle. This rests on that reasoning, and no proof was run. Without its reset the
+register keeps its power-up value through the reset, and the tracker adds it to ``SMP_DROP`` at the
+first edge after the reset, so a chip would read 0 to 15 dropped samples after power-on. A run from
+zeros reads 0.
+
+The control test of the four-state bench (``scripts/signoff/top_bench.sv``) now reads all 23
+registers over APB after the first reset, before any traffic, and requires each reset value with no
+unknown bit and no ``apb_pslverr``. ``make own-four-state-registers-bad`` runs it on a copy with
+``tests/cases/mutant_clash_reset/tracker_sample_merge.patch`` and requires the ``SMP_DROP`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run of the control test
+     - Result
+   * - RTL (``own-four-state``)
+     - ``ok   23 of 23 registers read their reset values after the first reset``, BENCH PASS
+   * - Routed netlists of a layout built from the RTL of e034748 (``own-four-state-netlist``)
+     - 23 of 23, BENCH PASS
+   * - RTL with the patch (``own-four-state-registers-bad``)
+     - ``MISS SMP_DROP (0x024) reads 0000000x with apb_pslverr 0 after reset, reset value 00000000``,
+       BENCH FAIL
+
+``make signoff`` in a fresh clone of b218d0e passed at both levels with the new tests, and so did
+``.ci/run`` on the same commit. The mutant checks of both runs caught port 30 of 30 and 20 of 20 and
+top 29 of 30 and 19 of 20, with survivors 2 and 107 as before, and top coverage stayed at 99.88% of
+lines and 99.58% of branches.

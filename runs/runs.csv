@@ -85,3 +85,5 @@ route-port-11,2026-12-27,ada5440,channel_port,GDS,,,,,,,11694,fresh clone built 
 route-top-16,2026-12-27,ada5440,honolulu_tme,GDS,,,,,,,67002,fresh clone built by make signoff for release 1.5; from the RTL; SRAM clock buffers fed by SRAM_FEED_REACH 100 (BUFx12f)
 signoff-port-12,2026-12-27,ada5440,channel_port,signoff,22.1,0.0,8.0,,0,2461.4,11694,SIGNOFF PASS (26 passed; lock not applicable: no lock files beside the clone); --record; 8 threads; make signoff in a fresh clone (82 minutes in all); release 1.5; power 2.396 mW at SS; hold buffers 770 (62.3 um2); mutants 30 of 30 and 20 of 20; placed utilization 58.5%
 signoff-top-14,2026-12-27,ada5440,honolulu_tme,signoff,22.0,0.0,11.1,,0,9051.6,67002,SIGNOFF PASS (28 passed; lock not applicable: no lock files beside the clone); --record; 8 threads; make signoff in a fresh clone; release 1.5; power 195.20 mW at SS; hold buffers 4279 (264.8 um2); flat setup +17.4 ps and hold +7.9 ps; earliest core_* 36.4 ps at FF; clk_core over every sink 566.1 ps and 85.2 ps at SS and 380.8 ps and 53.7 ps at FF; mutants 29 of 30 and 19 of 20 (survivors 2; 107); every own step passed
+signoff-port-13,2026-12-28,b218d0e,channel_port,signoff,22.1,0.0,8.0,,0,2461.4,11694,SIGNOFF PASS (28 passed; lock compared); 8 threads; make signoff in a fresh clone (115 minutes in all beside .ci/run); the RTL and layout inputs of release 1.5 with the new register read-out and aged-pair tests; mutants 30 of 30 and 20 of 20
+signoff-top-15,2026-12-28,b218d0e,honolulu_tme,signoff,22.0,0.0,11.1,,0,9051.6,67002,SIGNOFF PASS (30 passed; lock compared); 8 threads; make signoff in a fresh clone; power 195.20 mW at SS; mutants 29 of 30 and 19 of 20 (survivors 2; 107); coverage 99.884% lines and 99.58% branches; bench runs 47 s in all; every own step passed
